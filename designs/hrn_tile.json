@@ -1,0 +1,76 @@
+{
+  "top": "hrn_tile",
+  "files": [
+    "rtl/hrn_pkg.sv",
+    "rtl/hrn_clock_gate.sv",
+    "rtl/hrn_seg_decoder.sv",
+    "rtl/hrn_prefix_residue.sv",
+    "rtl/hrn_byte_shifter.sv",
+    "rtl/hrn_merger.sv",
+    "rtl/hrn_ctrl.sv",
+    "rtl/hrn_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hrn_tb",
+    "files": [
+      "rtl/hrn_clock_mux.sv",
+      "rtl/hrn_reset_sync.sv",
+      "rtl/hrn_ingress_stage.sv",
+      "rtl/hrn_cfg_extractor.sv",
+      "rtl/hrn_egress_stage.sv",
+      "rtl/hrn_cfg_responder.sv",
+      "rtl/hrn_top.sv",
+      "tb/hrn_model.sv",
+      "tb/hrn_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=virus",
+      "+test=virus +order=ipv6_first",
+      "+test=line_rate",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=backpressure",
+      "+test=config",
+      "+test=reset",
+      "+test=limits",
+      "+test=directed"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/hrn_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hrn_tile.func.sdc",
+      "constraints/hrn_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,320 @@
+Design plan
+===========
+
+bagamoyo-hrn is the header resize network of an eight-port SIIT translator.
+The header editor upstream marks, for each packet, how many bytes its header
+grew or shrank (from -48 to +48). The block opens a gap of that many zero
+bytes at the packet's start, or removes that many bytes from it, and repacks
+the stream so that every output word is full. It is built for ASAP7 at
+1.5625 GHz (640 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+The behaviour at the ports is specified in the interface specification
+(interface.rst). This document gives the structure, the clocking, the
+floorplan and the budgets, and derives their sizes.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - tile
+     - hrn_tile
+     - u_tile0 to u_tile7, port order
+     - segment decoder (hrn_seg_decoder), prefix-sum and residue unit
+       (hrn_prefix_residue), one byte shifter per slot (hrn_byte_shifter),
+       merger (hrn_merger), control unit (hrn_ctrl)
+   * - top
+     - hrn_top
+     - one
+     - per port: ingress staging (hrn_ingress_stage), configuration
+       extractor (hrn_cfg_extractor), egress staging (hrn_egress_stage),
+       configuration responder (hrn_cfg_responder); shared: clock mux
+       (hrn_clock_mux), reset synchronizer (hrn_reset_sync) and the port
+       reset registers
+
+The tile is hardened once and placed eight times. Clock gates, the clock mux
+and the synchronizer are wrappers (hrn_clock_gate, hrn_clock_mux,
+hrn_reset_sync) around kit cells or plain flops. There is no memory: the only
+state is the residue word, the settings and the counters.
+
+The number of shifter slots, SLOTS in hrn_pkg, sets the tile's size. Two
+slots would cut the virus's egress to about 4,100 Gb/s, because 11 of every
+19 virus words carry three segments, so SLOTS is 3 or 4.
+
+Throughput
+----------
+
+The bus carries 512 bits a cycle, so one word per cycle at 1.5625 GHz is
+800 Gb/s, the rate of one 800GbE port, and 6.4 Tb/s for the block. Output
+bytes equal input bytes under the virus (a 28-byte IPv4 packet grows to 76
+bytes, a 48-byte IPv6 packet is removed whole), so the egress must carry a
+full word every cycle. The two-word window, a fill of up to 64 bytes and the
+gap-first rule keep it so: the largest window the virus asks for is exactly
+128 bytes (a fill of 60 and a word of 68 output bytes).
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Unit
+     - Register holds
+   * - S0
+     - top
+     - ingress staging, extractor
+     - the port's word and fields, one skid entry, ing_ready
+   * - S1
+     - tile
+     - input register
+     - the word, fields and request, one skid entry, in_ready
+   * - S2
+     - tile
+     - segment decoder
+     - per slot: first kept byte, length, gap, flags; output size prefix
+       sums; the removal carried into the next word
+   * - S3
+     - tile
+     - prefix-sum and residue
+     - per slot: window offset, rotate amount, masks; output markers; the
+       fill and the output word's segment count
+   * - S4
+     - tile
+     - byte shifter, first half
+     - strides of 1, 2, 4 and 8 bytes
+   * - S5
+     - tile
+     - byte shifter, second half
+     - strides of 16 and 32 bytes; the window's two halves take the same
+       rotated word
+   * - S6
+     - tile
+     - merger
+     - the emitted word with its markers, and the residue word
+   * - S7
+     - top
+     - egress staging, responder
+     - the port's output word, and the entries that absorb a stall
+
+Eight registers lie between the ingress and egress pins, and a packet's first
+bytes may wait one cycle in the residue, so the latency is at most 9 cycles
+against the limit of 11. One stage may be added for timing closure, and none
+after that.
+
+The fill recurrence in S3 is one cycle by architecture. S2 computes all that
+does not depend on the fill: lengths, gaps, the removal carried from word to
+word (its own recurrence) and the prefix sums of the slot sizes within the
+word. S3 adds the 7-bit fill (0 to 64) and decides which slots fit.
+
+Clocks, reset and modes
+-----------------------
+
+The core clock clk (640 ps) and the test clock scan_clk (5 ns, 200 MHz) enter
+at the middle of the north edge. The clock mux at the root selects scan_clk
+when test_mode is high. Every register is on the mux's output. Each tile has
+one clock pin (clk), which carries scan_clk in shift mode, so the tile's
+shift-mode constraints create the clock scan_clk on that pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clock of every register
+   * - func
+     - 0
+     - 0
+     - clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+
+rst_n passes a two-stage synchronizer of plain flops, one port reset register
+per port in the top, and one register in each tile. The reset is synchronous
+everywhere, because ASAP7 scan flops have no asynchronous reset, and it opens
+every clock gate. The interface specification gives the cycle counts.
+
+Per-stage budget
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 640
+   * - Setup uncertainty
+     - -20
+   * - Clock-to-output, LVT scan flop (SDFHx1)
+     - -84
+   * - Setup time and 5% late and early derate on the clock paths
+     - about -56
+   * - Logic and wire per stage
+     - about 480
+
+Placed timing must be within 5% of the period (32 ps) before detailed
+routing starts.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's ports keep the specification's budgets in func mode, against the
+mean clock arrival at the port registers: the MAC cluster abuts the north
+edge and uses 224 ps of each ingress path, and the packet buffer across a
+channel uses 288 ps of each egress path. Every other port, and every port in
+shift mode, keeps 40% of its clock's period. That leaves 416 ps from an
+ingress pin into its register and 352 ps from an egress register to its pin,
+so every top port goes straight into or out of a register.
+
+The tile's boundary is budgeted as follows (share of the period outside the
+tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile port group
+     - Outside
+     - Inside
+   * - in_*, cfg_req_*
+     - 55% (352 ps)
+     - 288 ps
+   * - in_ready
+     - 50% (320 ps)
+     - 320 ps
+   * - out_*, cfg_rsp_*
+     - 45% (288 ps)
+     - 352 ps
+   * - out_ready, rsp_gap_req
+     - 30% (192 ps)
+     - 448 ps
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the MAC cluster to the north and the packet
+buffer to the south: ingress pins on the north edge, egress pins on the south
+edge, nothing on the short edges. The eight tiles stand in one row in port
+order, west to east, all in R0. Port p's staging registers sit in the north
+and south bands directly over and under tile p, so that ingress and egress
+wires run straight in y. Inside a tile the data flows north to south, from S1
+at the north edge to S6 at the south edge.
+
+Sizes
+~~~~~
+
+The tile outline is set from the measured cell area at 62% utilization, with
+the 5:1 strip's proportions. The bands are sized from the top's measured cell
+area at the same utilization. The plan's starting estimates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Derivation
+   * - Tile cell area, with scan
+     - 6,700 um2
+     - about 12,000 flops and the shifters
+   * - Tile outline
+     - 84 x 128 um
+     - 6,700 / 0.62 = 10,800 um2
+   * - Channels between tiles
+     - 8 um
+     - the limit is 12 um
+   * - North band
+     - 12 um
+     - ingress staging, extractors and the clock trunk
+   * - South band
+     - 14 um
+     - egress staging and responders
+   * - Die
+     - about 765 x 153 um
+     - 8 x 84 + 7 x 8 + margins; 128 + 12 + 14 + margins
+
+Runs under runs/ record the measured figures, and the floorplan scripts
+derive the outline from the synthesized netlist.
+
+Bit-plane columns
+~~~~~~~~~~~~~~~~~
+
+A tile is laid out as eight bit-plane columns, about 10.5 um wide. Column b
+holds bit b of every byte lane of S1, of each slot's shifter and of the
+merger. A byte shift moves a byte to another lane but never to another bit
+plane, so its wires stay inside the column. In byte order the stride 16 and
+32 stages of four slots would need about 6,000 nets across the tile's middle,
+against about 4,400 horizontal M4 and M6 tracks; in bit planes the worst cut
+carries about 500. Byte masks, rotate amounts and markers are broadcast to
+all columns, and the control unit sits on the tile's east side. Data pins are
+placed bit plane first at both levels (bit b of byte j at position 64b + j),
+so that a tile's input, output and window lanes of one bit plane line up in
+one column.
+
+Clock tree
+~~~~~~~~~~
+
+The clock root (clk, scan_clk and the clock mux) is at the middle of the
+north edge. A balanced trunk in the north band reaches each tile's clock pin
+at the middle of its north edge, and the band registers hang from the same
+trunk. The top's trunk is balanced against the tile's insertion delay from
+the tile's timing view. Skew must stay within 60 ps inside a tile and 120 ps
+across the block.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Tiles route signals on M1 to M6. The top routes signals up to M7. M8 and M9
+carry power only.
+
+Power grid and IR drop
+----------------------
+
+Supply comes only from bumps over the block, on a 50 um pitch, VDD and VSS
+alternating in a checkerboard and landing on M9. A die of about 765 x 153 um
+holds 15 columns by 3 rows of bumps, 45 sites. The top's grid has M9 bump
+pads and vertical straps, M8 horizontal straps, and M7 vertical straps that
+join each tile's M6 strap pins through via arrays. Each tile's grid runs from
+its M6 strap pins through M5 straps to the M1 and M2 rails. Every strap
+crossing on a heavy path gets a full via array, since the pre-tape-out
+checklist for placement, routing, drive and IO asks for as many vias as the
+area allows where current is heavy (section 3, drive and load checks).
+
+The limit is a static drop of 3% per rail at 1.25 times the virus power.
+Static drop scales with current, so that is 2.4% at the virus power that is
+simulated. The levels' drops add, and the budget is split as 1.8% for the top
+(bump to tile pin, and the top's own cells) and 0.6% for the tile (tile pin
+to cell). Sign-off feeds each rail at the points under each bump's M9 pad.
+The hot spots are expected over the shifters, in tile centres between bump
+rows. They are cleared by straps and vias on the tracks that the bit-plane
+layout leaves free, and by spreading clock buffers.
+
+Scan
+----
+
+Every register is a scan flop without asynchronous reset. Plain flops are
+swapped for scan flops after the floorplan, and the chains are stitched by
+location after the first global placement. Each tile has four chains of equal
+length; the top has 32 chains, chain 4p+c through a quarter of port p's
+ingress staging registers, chain c of tile p and a quarter of port p's egress
+and responder registers. All chains lie within 5% of each other in length,
+and none ends on a synchronizer's first stage. Every clock gate's test enable
+is scan_en.
+
+Power virus
+-----------
+
+The virus is a testbench run (test=virus): 28-byte IPv4 packets at +48
+alternating with 48-byte IPv6 packets at -48 on all eight ports, back to back,
+with data bytes that invert every cycle. Every slot's shifter rotates the
+whole unmasked input word every cycle, used or not, and bytes are masked only
+in the merger, so every shifter lane in all eight tiles toggles every cycle.
+The run gives the activity for power and IR drop at both levels.
