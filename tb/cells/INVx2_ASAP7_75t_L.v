@@ -1,0 +1,8 @@
+module INVx2_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule

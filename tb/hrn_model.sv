@@ -1,0 +1,720 @@
+package hrn_model_pkg;
+
+  localparam int PORTS = 8;
+  localparam int BYTES = 64;
+  localparam int SEGS = 4;
+  localparam int CFG_BYTES = 16;
+  localparam int RSP_BYTES = 64;
+  localparam int COUNTERS = 9;
+  localparam int CODE_CONFIG = -64;
+  localparam int DELTA_LIMIT = 48;
+  localparam int LATENCY_LIMIT = 11;
+  localparam longint unsigned COUNT_MAX = 64'h0000_FFFF_FFFF_FFFF;
+
+  // counter indices
+  localparam int CNT_PACKETS = 0;
+  localparam int CNT_BYTES_IN = 1;
+  localparam int CNT_BYTES_OUT = 2;
+  localparam int CNT_GROWN = 3;
+  localparam int CNT_SHRUNK = 4;
+  localparam int CNT_VIOLATIONS = 5;
+  localparam int CNT_REMOVED = 6;
+  localparam int CNT_REQUESTS = 7;
+  localparam int CNT_STALLS = 8;
+
+  typedef struct packed {
+    logic [8*BYTES-1:0] data;
+    logic [SEGS-1:0] seg_valid;
+    logic [SEGS-1:0] seg_sop;
+    logic [SEGS-1:0] seg_eop;
+    logic [6*SEGS-1:0] seg_start;
+    logic [6*SEGS-1:0] seg_end;
+    logic [7*SEGS-1:0] seg_delta;
+  } hrn_word_t;
+
+  typedef enum int {ITEM_WORD, ITEM_GAP} hrn_item_kind_t;
+
+  typedef struct {
+    hrn_item_kind_t kind;
+    int cycles;
+    bit invert;
+    hrn_word_t word;
+  } hrn_item_t;
+
+  // error log
+  int errors = 0;
+  int error_print_limit = 40;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_print_limit)
+      $display("ERROR %s", message);
+    else if (errors == error_print_limit + 1)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  // word fields
+  function automatic int valid_run(hrn_word_t w);
+    int n = 0;
+    while (n < SEGS && w.seg_valid[n])
+      n++;
+    return n;
+  endfunction
+
+  function automatic int seg_first(hrn_word_t w, int k);
+    return int'(w.seg_start[6*k +: 6]);
+  endfunction
+
+  function automatic int seg_last(hrn_word_t w, int k);
+    return int'(w.seg_end[6*k +: 6]);
+  endfunction
+
+  function automatic int seg_code(hrn_word_t w, int k);
+    logic signed [6:0] code;
+    code = w.seg_delta[7*k +: 7];
+    return int'(code);
+  endfunction
+
+  function automatic byte unsigned word_byte(hrn_word_t w, int j);
+    return w.data[8*j +: 8];
+  endfunction
+
+  // xorshift generator, independent of the simulator's own seeding
+  class hrn_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h1234_5678_9ABC_DEF1;
+      repeat (4) void'(next());
+    endfunction
+
+    function int unsigned next();
+      longint unsigned product;
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function byte unsigned data_byte();
+      return byte'(next());
+    endfunction
+  endclass
+
+  // ingress stream builder
+  class hrn_stream;
+    hrn_item_t items[$];
+    hrn_random rng;
+    hrn_word_t word;
+    int pos;
+    int segs;
+    int max_segs;
+    int word_segs_low;
+    int word_segs_high;
+    bit garbage;
+    bit invert;
+    int words;
+
+    function new(hrn_random rng);
+      this.rng = rng;
+      word_segs_low = SEGS;
+      word_segs_high = SEGS;
+      garbage = 1;
+      invert = 0;
+      words = 0;
+      open_word();
+    endfunction
+
+    function void set_segs(int low, int high);
+      word_segs_low = low;
+      word_segs_high = high;
+      max_segs = rng.range(low, high);
+    endfunction
+
+    // fresh word: idle bytes and absent slots carry noise unless garbage is off
+    function void open_word();
+      word = '0;
+      pos = 0;
+      segs = 0;
+      max_segs = rng.range(word_segs_low, word_segs_high);
+      if (garbage) begin
+        for (int j = 0; j < BYTES; j++)
+          word.data[8*j +: 8] = rng.data_byte();
+        for (int k = 0; k < SEGS; k++) begin
+          word.seg_sop[k] = 1'(rng.next());
+          word.seg_eop[k] = 1'(rng.next());
+          word.seg_start[6*k +: 6] = 6'(rng.next());
+          word.seg_end[6*k +: 6] = 6'(rng.next());
+          word.seg_delta[7*k +: 7] = 7'(rng.next());
+        end
+      end
+    endfunction
+
+    function void push_word(hrn_word_t w);
+      hrn_item_t item;
+      item.kind = ITEM_WORD;
+      item.cycles = 0;
+      item.invert = invert;
+      item.word = w;
+      items.push_back(item);
+      words++;
+    endfunction
+
+    function void flush();
+      if (segs > 0 || pos > 0) begin
+        word.seg_valid = SEGS'((1 << segs) - 1);
+        push_word(word);
+        open_word();
+      end
+    endfunction
+
+    // close the word with a present segment above an absent slot, which the block must drop
+    function void flush_hole();
+      if (segs <= SEGS - 2 && pos < BYTES) begin
+        word.seg_valid = SEGS'((1 << segs) - 1) | SEGS'(1 << (segs + 1));
+        word.seg_start[6*(segs + 1) +: 6] = 6'(pos);
+        word.seg_end[6*(segs + 1) +: 6] = 6'(BYTES - 1);
+        word.seg_sop[segs + 1] = 1'b1;
+        word.seg_eop[segs + 1] = 1'b1;
+        push_word(word);
+        open_word();
+      end else
+        flush();
+    endfunction
+
+    // a valid word whose seg_valid is given as is
+    function void raw_word(hrn_word_t w);
+      flush();
+      push_word(w);
+    endfunction
+
+    function void idle_word();
+      flush();
+      word.seg_valid = '0;
+      push_word(word);
+      open_word();
+    endfunction
+
+    function void gap(int cycles);
+      hrn_item_t item;
+      flush();
+      if (cycles <= 0)
+        return;
+      item.kind = ITEM_GAP;
+      item.cycles = cycles;
+      item.invert = 0;
+      item.word = '0;
+      items.push_back(item);
+    endfunction
+
+    function void skip(int n);
+      if (pos + n >= BYTES)
+        flush();
+      else
+        pos += n;
+    endfunction
+
+    // place bytes [from, from+n) of a packet at the current position as one segment
+    function void add_segment(const ref byte unsigned bytes[$], input int from, input int n, input bit sop,
+                             input bit eop, input int code);
+      for (int j = 0; j < n; j++)
+        word.data[8*(pos + j) +: 8] = bytes[from + j];
+      word.seg_start[6*segs +: 6] = 6'(pos);
+      word.seg_end[6*segs +: 6] = 6'(pos + n - 1);
+      word.seg_sop[segs] = sop;
+      word.seg_eop[segs] = eop;
+      word.seg_delta[7*segs +: 7] = sop ? 7'(code) : (garbage ? 7'(rng.next()) : 7'(0));
+      segs++;
+      pos += n;
+    endfunction
+
+    // a packet or a piece of one; a piece without its end closes the word
+    function void packet(byte unsigned bytes[$], int code, bit sop = 1, bit eop = 1);
+      int done = 0;
+      bit first = 1;
+      while (done < bytes.size()) begin
+        int n;
+        if (pos >= BYTES || segs >= max_segs)
+          flush();
+        n = bytes.size() - done;
+        if (n > BYTES - pos)
+          n = BYTES - pos;
+        add_segment(bytes, done, n, sop && first, eop && (done + n == bytes.size()), code);
+        done += n;
+        first = 0;
+      end
+      if (!eop)
+        flush();
+    endfunction
+
+    function void config_packet(byte unsigned bytes[$]);
+      packet(bytes, CODE_CONFIG);
+    endfunction
+  endclass
+
+  function automatic void random_bytes(hrn_random rng, int length, ref byte unsigned bytes[$]);
+    bytes.delete();
+    for (int j = 0; j < length; j++)
+      bytes.push_back(rng.data_byte());
+  endfunction
+
+  function automatic void request_bytes(int command, int tag, int enable, int delta_min, int delta_max,
+                                        hrn_random rng, ref byte unsigned bytes[$]);
+    bytes.delete();
+    bytes.push_back(byte'(command));
+    bytes.push_back(byte'(tag));
+    bytes.push_back(byte'(enable));
+    bytes.push_back(byte'(delta_min));
+    bytes.push_back(byte'(delta_max));
+    for (int j = 5; j < CFG_BYTES; j++)
+      bytes.push_back(rng == null ? 8'h00 : rng.data_byte());
+  endfunction
+
+  // expected egress data packet
+  class hrn_packet;
+    int number;
+    int delta;
+    byte unsigned bytes[$];
+    bit closed;
+    bit ended;
+    longint first_kept_edge;
+  endclass
+
+  class hrn_response;
+    byte unsigned bytes[RSP_BYTES];
+    longint request_edge;
+    int number;
+  endclass
+
+  // stream-order reference model of one port
+  class hrn_port_model;
+    int port;
+    bit enable;
+    int delta_min;
+    int delta_max;
+    longint unsigned counter[COUNTERS];
+
+    hrn_packet expected[$];
+    hrn_response responses[$];
+
+    // open packet
+    bit data_open;
+    bit config_open;
+    hrn_packet current;
+    int remove_left;
+    int current_delta;
+    byte unsigned config_bytes[$];
+
+    int packets_started;
+    int packets_kept;
+    int requests_made;
+
+    function new(int port);
+      this.port = port;
+      reset();
+    endfunction
+
+    function void reset();
+      enable = 1;
+      delta_min = -DELTA_LIMIT;
+      delta_max = DELTA_LIMIT;
+      foreach (counter[i])
+        counter[i] = 0;
+      expected.delete();
+      responses.delete();
+      data_open = 0;
+      config_open = 0;
+      current = null;
+      remove_left = 0;
+      current_delta = 0;
+      config_bytes.delete();
+    endfunction
+
+    function void bump(int index, longint unsigned amount = 1);
+      if (COUNT_MAX - counter[index] < amount)
+        counter[index] = COUNT_MAX;
+      else
+        counter[index] += amount;
+    endfunction
+
+    function void emit(byte unsigned value, longint at_edge);
+      if (current == null) begin
+        current = new();
+        current.number = packets_kept++;
+        current.delta = current_delta;
+        current.closed = 0;
+        current.ended = 0;
+        current.first_kept_edge = at_edge;
+        expected.push_back(current);
+      end
+      current.bytes.push_back(value);
+      bump(CNT_BYTES_OUT);
+    endfunction
+
+    // a start while open, or a reset, leaves the open packet without an end
+    function void cut();
+      if (data_open && current != null) begin
+        current.closed = 1;
+        current.ended = 0;
+      end
+      data_open = 0;
+      config_open = 0;
+      current = null;
+      config_bytes.delete();
+    endfunction
+
+    function void start_data(int code, longint at_edge);
+      bit in_range;
+      bit inside_limits;
+      data_open = 1;
+      current = null;
+      packets_started++;
+      bump(CNT_PACKETS);
+      in_range = code >= -DELTA_LIMIT && code <= DELTA_LIMIT;
+      inside_limits = code >= delta_min && code <= delta_max;
+      current_delta = (enable && in_range && inside_limits) ? code : 0;
+      if (enable && !(in_range && inside_limits))
+        bump(CNT_VIOLATIONS);
+      if (current_delta > 0)
+        bump(CNT_GROWN);
+      if (current_delta < 0)
+        bump(CNT_SHRUNK);
+      remove_left = current_delta < 0 ? -current_delta : 0;
+      for (int j = 0; j < current_delta; j++)
+        emit(8'h00, at_edge);
+    endfunction
+
+    function void data_byte(byte unsigned value, longint at_edge);
+      bump(CNT_BYTES_IN);
+      if (remove_left > 0)
+        remove_left--;
+      else
+        emit(value, at_edge);
+    endfunction
+
+    function void end_data();
+      if (current == null)
+        bump(CNT_REMOVED);
+      else begin
+        current.closed = 1;
+        current.ended = 1;
+      end
+      data_open = 0;
+      current = null;
+    endfunction
+
+    function void execute(longint at_edge);
+      hrn_response response;
+      int command;
+      command = config_bytes[0];
+      bump(CNT_REQUESTS);
+      requests_made++;
+      if (command == 1) begin
+        enable = config_bytes[2][0];
+        delta_min = int'(signed'(config_bytes[3]));
+        delta_max = int'(signed'(config_bytes[4]));
+      end
+      response = new();
+      response.request_edge = at_edge;
+      response.number = requests_made - 1;
+      foreach (response.bytes[j])
+        response.bytes[j] = 8'h00;
+      response.bytes[0] = config_bytes[0];
+      response.bytes[1] = config_bytes[1];
+      response.bytes[2] = {7'b0, enable};
+      response.bytes[3] = byte'(delta_min);
+      response.bytes[4] = byte'(delta_max);
+      response.bytes[5] = (command > 1) ? 8'h01 : 8'h00;
+      for (int i = 0; i < COUNTERS; i++)
+        for (int j = 0; j < 6; j++)
+          response.bytes[8 + 6*i + j] = byte'(counter[i] >> (8*j));
+      responses.push_back(response);
+    endfunction
+
+    // one accepted ingress word, in stream order
+    function void push_word(hrn_word_t w, longint at_edge);
+      int n;
+      n = valid_run(w);
+      for (int k = 0; k < n; k++) begin
+        int first;
+        int last;
+        first = seg_first(w, k);
+        last = seg_last(w, k);
+        if (w.seg_sop[k]) begin
+          cut();
+          if (seg_code(w, k) == CODE_CONFIG)
+            config_open = 1;
+          else
+            start_data(seg_code(w, k), at_edge);
+        end else if (!data_open && !config_open)
+          continue;
+        for (int j = first; j <= last; j++) begin
+          if (config_open)
+            config_bytes.push_back(word_byte(w, j));
+          else
+            data_byte(word_byte(w, j), at_edge);
+        end
+        if (w.seg_eop[k]) begin
+          if (config_open) begin
+            if (config_bytes.size() == CFG_BYTES)
+              execute(at_edge);
+            config_open = 0;
+            config_bytes.delete();
+          end else
+            end_data();
+        end
+      end
+    endfunction
+
+    function bit idle();
+      return !data_open && !config_open;
+    endfunction
+  endclass
+
+  // egress monitor of one port: word rules, packets and responses against the model
+  class hrn_port_monitor;
+    int port;
+    hrn_port_model model;
+
+    hrn_packet open_packet;
+    int position;
+
+    // latency of packets that count
+    int counted;
+    int latency_max;
+    int kept_seen;
+    int responses_seen;
+
+    // stall counter context, kept by the bench
+    bit stall_free;
+    longint reset_edge;
+    longint stall_last;
+
+    bit verbose;
+
+    // response bound, in cycles with egr_ready high
+    int response_wait;
+    int response_wait_max;
+    int response_bound;
+
+    function new(int port, hrn_port_model model);
+      this.port = port;
+      this.model = model;
+      response_bound = 400;
+      counted = 0;
+      latency_max = 0;
+      kept_seen = 0;
+      responses_seen = 0;
+      response_wait_max = 0;
+      reset(0);
+    endfunction
+
+    function void reset(longint at_edge);
+      open_packet = null;
+      position = 0;
+      stall_free = 1;
+      reset_edge = at_edge;
+      stall_last = 0;
+      response_wait = 0;
+      model.reset();
+    endfunction
+
+    function string where(longint at_edge);
+      return $sformatf("port %0d edge %0d:", port, at_edge);
+    endfunction
+
+    function void tick(longint at_edge, bit egress_ready);
+      if (model.responses.size() > 0 && egress_ready)
+        response_wait++;
+      if (response_wait > response_bound) begin
+        fail($sformatf("%s no response within %0d cycles with egr_ready high", where(at_edge), response_bound));
+        response_wait = 0;
+      end
+    endfunction
+
+    function void check_rules(hrn_word_t w, longint at_edge);
+      int n;
+      int next_first;
+      int used;
+      n = valid_run(w);
+      if (w.seg_valid != SEGS'((1 << n) - 1))
+        fail($sformatf("%s seg_valid %b is not a run from slot 0", where(at_edge), w.seg_valid));
+      next_first = 0;
+      for (int k = 0; k < n; k++) begin
+        if (seg_first(w, k) != next_first)
+          fail($sformatf("%s segment %0d starts at %0d, expected %0d", where(at_edge), k, seg_first(w, k), next_first));
+        if (seg_last(w, k) < seg_first(w, k))
+          fail($sformatf("%s segment %0d ends at %0d before its start %0d", where(at_edge), k, seg_last(w, k), seg_first(w, k)));
+        if (k > 0 && !w.seg_sop[k])
+          fail($sformatf("%s segment %0d continues a packet that already has a segment in the word", where(at_edge), k));
+        next_first = seg_last(w, k) + 1;
+      end
+      used = n == 0 ? 0 : seg_last(w, n - 1) + 1;
+      for (int j = used; j < BYTES; j++)
+        if (word_byte(w, j) != 0) begin
+          fail($sformatf("%s byte %0d after the last segment is %02h", where(at_edge), j, word_byte(w, j)));
+          break;
+        end
+      for (int k = 0; k < SEGS; k++) begin
+        bit start;
+        start = k < n && w.seg_sop[k];
+        if (!start && seg_code(w, k) != 0)
+          fail($sformatf("%s seg_delta of slot %0d is %0d without a start of packet", where(at_edge), k, seg_code(w, k)));
+        if (start && seg_code(w, k) != CODE_CONFIG && (seg_code(w, k) < -DELTA_LIMIT || seg_code(w, k) > DELTA_LIMIT))
+          fail($sformatf("%s egress delta %0d out of range", where(at_edge), seg_code(w, k)));
+      end
+    endfunction
+
+    function void check_response(hrn_word_t w, longint at_edge);
+      hrn_response expect_rsp;
+      longint stall_value;
+      if (w.seg_valid != 4'b0001 || seg_first(w, 0) != 0 || seg_last(w, 0) != BYTES - 1 || !w.seg_eop[0])
+        fail($sformatf("%s response is not one whole word of its own", where(at_edge)));
+      // after a packet cut by a start, the stream counts as between packets
+      if (open_packet != null) begin
+        if (!(open_packet.closed && !open_packet.ended && position == open_packet.bytes.size()))
+          fail($sformatf("%s response inside open data packet %0d", where(at_edge), open_packet.number));
+        open_packet = null;
+      end
+      responses_seen++;
+      if (response_wait > response_wait_max)
+        response_wait_max = response_wait;
+      response_wait = 0;
+      if (model.responses.size() == 0) begin
+        fail($sformatf("%s unexpected response", where(at_edge)));
+        return;
+      end
+      expect_rsp = model.responses.pop_front();
+      if (verbose) begin
+        string line;
+        line = $sformatf("%s response command %0d tag %0d enable %0d limits %0d %0d status %0d counters", where(at_edge),
+                         expect_rsp.bytes[0], expect_rsp.bytes[1], expect_rsp.bytes[2], $signed(expect_rsp.bytes[3]),
+                         $signed(expect_rsp.bytes[4]), expect_rsp.bytes[5]);
+        for (int i = 0; i < COUNTERS; i++) begin
+          longint unsigned value;
+          value = 0;
+          for (int j = 5; j >= 0; j--)
+            value = (value << 8) | longint'(word_byte(w, 8 + 6*i + j));
+          line = {line, $sformatf(" %0d", value)};
+        end
+        $display("%s", line);
+      end
+      for (int j = 0; j < RSP_BYTES; j++) begin
+        if (j >= 8 + 6*CNT_STALLS && j < 14 + 6*CNT_STALLS)
+          continue;
+        if (word_byte(w, j) != expect_rsp.bytes[j])
+          fail($sformatf("%s response %0d byte %0d is %02h, expected %02h", where(at_edge), expect_rsp.number, j,
+                         word_byte(w, j), expect_rsp.bytes[j]));
+      end
+
+      // stall cycles: zero while egr_ready has stayed high, else bounded and not falling
+      stall_value = 0;
+      for (int j = 5; j >= 0; j--)
+        stall_value = (stall_value << 8) | longint'(word_byte(w, 8 + 6*CNT_STALLS + j));
+      if (stall_free && stall_value != 0)
+        fail($sformatf("%s response %0d stall_cycles %0d with egr_ready high since reset", where(at_edge),
+                       expect_rsp.number, stall_value));
+      if (stall_value > at_edge - reset_edge)
+        fail($sformatf("%s response %0d stall_cycles %0d exceeds the %0d cycles since reset", where(at_edge),
+                       expect_rsp.number, stall_value, at_edge - reset_edge));
+      if (stall_value < stall_last)
+        fail($sformatf("%s response %0d stall_cycles fell from %0d to %0d", where(at_edge), expect_rsp.number,
+                       stall_last, stall_value));
+      stall_last = stall_value;
+    endfunction
+
+    // one egress transfer; presented is the at_edge at which this word was first offered
+    function void check_word(hrn_word_t w, longint at_edge, longint presented, longint last_blocked);
+      int n;
+      check_rules(w, at_edge);
+      n = valid_run(w);
+      for (int k = 0; k < n; k++)
+        if (w.seg_sop[k] && seg_code(w, k) == CODE_CONFIG) begin
+          check_response(w, at_edge);
+          return;
+        end
+      for (int k = 0; k < n; k++) begin
+        if (w.seg_sop[k]) begin
+          if (open_packet != null) begin
+            if (!(open_packet.closed && !open_packet.ended && position == open_packet.bytes.size()))
+              fail($sformatf("%s start of packet while packet %0d is open (%0d of %0d bytes sent)", where(at_edge),
+                             open_packet.number, position, open_packet.bytes.size()));
+            open_packet = null;
+          end
+          if (model.expected.size() == 0) begin
+            fail($sformatf("%s unexpected start of packet", where(at_edge)));
+            continue;
+          end
+          open_packet = model.expected.pop_front();
+          position = 0;
+          kept_seen++;
+          if (seg_code(w, k) != open_packet.delta)
+            fail($sformatf("%s packet %0d egress delta %0d, expected %0d", where(at_edge), open_packet.number,
+                           seg_code(w, k), open_packet.delta));
+          if (last_blocked < open_packet.first_kept_edge) begin
+            int latency;
+            latency = int'(presented - open_packet.first_kept_edge);
+            counted++;
+            if (latency > latency_max)
+              latency_max = latency;
+            if (latency > LATENCY_LIMIT)
+              fail($sformatf("%s packet %0d latency %0d cycles", where(at_edge), open_packet.number, latency));
+          end
+        end else if (open_packet == null) begin
+          fail($sformatf("%s continuation segment without an open packet", where(at_edge)));
+          continue;
+        end
+        for (int j = seg_first(w, k); j <= seg_last(w, k); j++) begin
+          if (position >= open_packet.bytes.size()) begin
+            fail($sformatf("%s packet %0d longer than expected (%0d bytes known)", where(at_edge), open_packet.number,
+                           open_packet.bytes.size()));
+            break;
+          end
+          if (word_byte(w, j) != open_packet.bytes[position]) begin
+            fail($sformatf("%s packet %0d byte %0d is %02h, expected %02h", where(at_edge), open_packet.number,
+                           position, word_byte(w, j), open_packet.bytes[position]));
+          end
+          position++;
+        end
+        if (w.seg_eop[k]) begin
+          if (!(open_packet.closed && open_packet.ended && position == open_packet.bytes.size()))
+            fail($sformatf("%s packet %0d ends after %0d bytes, expected %0d%s", where(at_edge), open_packet.number,
+                           position, open_packet.bytes.size(), open_packet.ended ? "" : " and no end"));
+          open_packet = null;
+        end
+      end
+    endfunction
+
+    // nothing left to come: every expected packet and response has left
+    function bit drained();
+      if (model.expected.size() > 0 || model.responses.size() > 0)
+        return 0;
+      if (open_packet != null && !(open_packet.closed && position == open_packet.bytes.size()))
+        return 0;
+      return 1;
+    endfunction
+
+    function void final_check(longint at_edge);
+      if (model.expected.size() > 0)
+        fail($sformatf("%s %0d expected packets never left, first is %0d", where(at_edge), model.expected.size(),
+                       model.expected[0].number));
+      if (model.responses.size() > 0)
+        fail($sformatf("%s %0d expected responses never left", where(at_edge), model.responses.size()));
+      if (open_packet != null && !(open_packet.closed && !open_packet.ended && position == open_packet.bytes.size()))
+        fail($sformatf("%s packet %0d still open after %0d of %0d bytes", where(at_edge), open_packet.number, position,
+                       open_packet.bytes.size()));
+    endfunction
+  endclass
+
+endpackage

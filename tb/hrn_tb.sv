@@ -1,0 +1,1216 @@
+module hrn_tb;
+
+  import hrn_model_pkg::*;
+
+  localparam int P = PORTS;
+  localparam int EDGE_LIMIT = 30000;
+  localparam int BLOCK_LIMIT = 4000;
+
+  typedef enum int {EGR_ON, EGR_OFF, EGR_RANDOM, EGR_BURST} egress_mode_t;
+
+  // clocks, reset and test pins
+  real period_ns = 0.64;
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+
+  // ingress
+  logic [P-1:0] ing_valid = '0;
+  wire [P-1:0] ing_ready;
+  logic [512*P-1:0] ing_data = '0;
+  logic [4*P-1:0] ing_seg_valid = '0;
+  logic [4*P-1:0] ing_seg_sop = '0;
+  logic [4*P-1:0] ing_seg_eop = '0;
+  logic [24*P-1:0] ing_seg_start = '0;
+  logic [24*P-1:0] ing_seg_end = '0;
+  logic [28*P-1:0] ing_seg_delta = '0;
+
+  // egress
+  wire [P-1:0] egr_valid;
+  logic [P-1:0] egr_ready = '0;
+  wire [512*P-1:0] egr_data;
+  wire [4*P-1:0] egr_seg_valid;
+  wire [4*P-1:0] egr_seg_sop;
+  wire [4*P-1:0] egr_seg_eop;
+  wire [24*P-1:0] egr_seg_start;
+  wire [24*P-1:0] egr_seg_end;
+  wire [28*P-1:0] egr_seg_delta;
+
+  hrn_top dut (
+    .clk           (clk),
+    .scan_clk      (scan_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_data      (ing_data),
+    .ing_seg_valid (ing_seg_valid),
+    .ing_seg_sop   (ing_seg_sop),
+    .ing_seg_eop   (ing_seg_eop),
+    .ing_seg_start (ing_seg_start),
+    .ing_seg_end   (ing_seg_end),
+    .ing_seg_delta (ing_seg_delta),
+    .egr_valid     (egr_valid),
+    .egr_ready     (egr_ready),
+    .egr_data      (egr_data),
+    .egr_seg_valid (egr_seg_valid),
+    .egr_seg_sop   (egr_seg_sop),
+    .egr_seg_eop   (egr_seg_eop),
+    .egr_seg_start (egr_seg_start),
+    .egr_seg_end   (egr_seg_end),
+    .egr_seg_delta (egr_seg_delta)
+  );
+
+  // bench state
+  string test_name = "";
+  int seed = 1;
+  bit ipv6_first = 0;
+
+  hrn_random rng[P];
+  hrn_stream stream[P];
+  hrn_port_model model[P];
+  hrn_port_monitor monitor[P];
+  logic [511:0] virus_pattern[P];
+
+  longint edges = 0;
+  int reset_hold = 0;
+  longint reset_fall = 0;
+  longint reset_rise = 0;
+  bit started = 0;
+  bit reset_cleared = 0;
+
+  hrn_word_t driven[P];
+  longint last_blocked[P];
+  longint presented[P];
+  bit egress_waiting[P];
+  longint first_accept[P];
+  int blocked_streak[P];
+
+  egress_mode_t egress_mode[P];
+  int egress_percent[P];
+  int burst_high_low[P];
+  int burst_high_high[P];
+  int burst_low_low[P];
+  int burst_low_high[P];
+  int burst_left[P];
+  bit burst_state[P];
+
+  // throughput window and readiness watch
+  longint window_start = 0;
+  longint window_end = 0;
+  longint window_bytes[P];
+  int window_empty[P];
+  int window_blocked[P];
+  bit watch_ready = 0;
+  int ready_low[P];
+
+  // +trace=N prints port N's handshakes every cycle
+  int trace_port = -1;
+
+  // packets that must count, and responses seen
+  int expect_counted[P];
+  int count_percent = 0;
+  byte unsigned last_response[P][RSP_BYTES];
+  int responses_total[P];
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever
+      #(period_ns * 0.5 * 1ns) clk = ~clk;
+  end
+
+  always #2.5ns scan_clk = ~scan_clk;
+
+  always @(posedge clk)
+    edges <= edges + 1;
+
+  function automatic hrn_word_t egress_word(int p);
+    hrn_word_t w;
+    w.data = egr_data[512*p +: 512];
+    w.seg_valid = egr_seg_valid[4*p +: 4];
+    w.seg_sop = egr_seg_sop[4*p +: 4];
+    w.seg_eop = egr_seg_eop[4*p +: 4];
+    w.seg_start = egr_seg_start[24*p +: 24];
+    w.seg_end = egr_seg_end[24*p +: 24];
+    w.seg_delta = egr_seg_delta[28*p +: 28];
+    return w;
+  endfunction
+
+  function automatic string word_text(hrn_word_t w);
+    string text;
+    text = "";
+    for (int k = 0; k < valid_run(w); k++)
+      text = {text, $sformatf("[%0d-%0d%s%s %0d] ", seg_first(w, k), seg_last(w, k), w.seg_sop[k] ? " sop" : "",
+                              w.seg_eop[k] ? " eop" : "", w.seg_sop[k] ? seg_code(w, k) : 0)};
+    if (w.seg_valid != SEGS'((1 << valid_run(w)) - 1))
+      text = {text, $sformatf("valid %b ", w.seg_valid)};
+    return text;
+  endfunction
+
+  function automatic void drive_ingress(int p, hrn_word_t w, bit valid);
+    ing_valid[p] = valid;
+    ing_data[512*p +: 512] = w.data;
+    ing_seg_valid[4*p +: 4] = w.seg_valid;
+    ing_seg_sop[4*p +: 4] = w.seg_sop;
+    ing_seg_eop[4*p +: 4] = w.seg_eop;
+    ing_seg_start[24*p +: 24] = w.seg_start;
+    ing_seg_end[24*p +: 24] = w.seg_end;
+    ing_seg_delta[28*p +: 28] = w.seg_delta;
+  endfunction
+
+  function automatic bit next_egress_ready(int p);
+    case (egress_mode[p])
+      EGR_ON: return 1'b1;
+      EGR_OFF: return 1'b0;
+      EGR_RANDOM: return rng[p].chance(egress_percent[p]);
+      default: begin
+        if (burst_left[p] <= 0) begin
+          burst_state[p] = !burst_state[p];
+          burst_left[p] = burst_state[p] ? rng[p].range(burst_high_low[p], burst_high_high[p])
+                                         : rng[p].range(burst_low_low[p], burst_low_high[p]);
+        end
+        burst_left[p]--;
+        return burst_state[p];
+      end
+    endcase
+  endfunction
+
+  function automatic void clear_port(int p, longint at_edge);
+    monitor[p].reset(at_edge);
+    last_blocked[p] = at_edge;
+    egress_waiting[p] = 0;
+    presented[p] = at_edge;
+    first_accept[p] = 0;
+  endfunction
+
+  function automatic int segment_bytes(hrn_word_t w);
+    int n;
+    int total;
+    n = valid_run(w);
+    total = 0;
+    for (int k = 0; k < n; k++)
+      total += seg_last(w, k) - seg_first(w, k) + 1;
+    return total;
+  endfunction
+
+  // per cycle: drive after the falling edge, sample a quarter period later
+  always @(negedge clk) begin : cycle
+    longint e;
+    bit in_window;
+    e = edges + 1;
+
+    if (e > longint'(EDGE_LIMIT)) begin
+      fail($sformatf("watchdog: %0d cycles", EDGE_LIMIT));
+      finish_run();
+    end
+
+    // reset pin, changed away from the rising edge
+    if (reset_hold > 0) begin
+      if (rst_n) begin
+        rst_n = 1'b0;
+        reset_fall = e;
+        reset_rise = 0;
+      end
+      reset_hold--;
+    end else if (!rst_n) begin
+      rst_n = 1'b1;
+      reset_rise = e;
+      for (int p = 0; p < P; p++)
+        monitor[p].reset_edge = e;
+    end
+
+    for (int p = 0; p < P; p++) begin
+      hrn_word_t w;
+      bit valid;
+      w = '0;
+      valid = 0;
+      if (stream[p].items.size() > 0 && stream[p].items[0].kind == ITEM_WORD) begin
+        w = stream[p].items[0].word;
+        valid = 1;
+        if (stream[p].items[0].invert)
+          w.data = virus_pattern[p] ^ {512{e[0]}};
+      end
+      driven[p] = w;
+      drive_ingress(p, w, valid);
+      egr_ready[p] = next_egress_ready(p);
+    end
+
+    #(period_ns * 0.25 * 1ns);
+
+    if (reset_fall > 0 && e == reset_fall + 3) begin
+      for (int p = 0; p < P; p++)
+        clear_port(p, e);
+      started = 1;
+      reset_cleared = 1;
+    end
+    in_window = reset_fall > 0 && e >= reset_fall + 3 && (reset_rise == 0 || e <= reset_rise + 3);
+
+    for (int p = 0; p < P; p++) begin
+      bit ingress_move;
+      bit egress_move;
+
+      // gaps run whether or not the port is ready
+      if (stream[p].items.size() > 0 && stream[p].items[0].kind == ITEM_GAP) begin
+        stream[p].items[0].cycles--;
+        if (stream[p].items[0].cycles <= 0)
+          void'(stream[p].items.pop_front());
+      end
+
+      if (!started)
+        continue;
+
+      if (in_window) begin
+        if (ing_ready[p])
+          fail($sformatf("port %0d edge %0d: ing_ready high while reset is active", p, e));
+        if (egr_valid[p])
+          fail($sformatf("port %0d edge %0d: egr_valid high while reset is active", p, e));
+      end
+      if (reset_rise > 0 && e == reset_rise + 4 && !ing_ready[p])
+        fail($sformatf("port %0d edge %0d: ing_ready not high at the fourth edge after release", p, e));
+
+      if (!ing_ready[p] || !egr_ready[p])
+        last_blocked[p] = e;
+      if (reset_rise > 0 && e >= reset_rise + 4 && !egr_ready[p])
+        monitor[p].stall_free = 0;
+      if (watch_ready && !ing_ready[p] && e >= reset_rise + 4) begin
+        if (ready_low[p] < 4)
+          $display("port %0d edge %0d: ing_ready low (reset released at %0d)", p, e, reset_rise);
+        ready_low[p]++;
+      end
+
+      if (p == trace_port)
+        $display("trace edge %0d: in %b%b %s| out %b%b %s", e, ing_valid[p], ing_ready[p], word_text(driven[p]),
+                 egr_valid[p], egr_ready[p], egr_valid[p] ? word_text(egress_word(p)) : "");
+
+      // ingress
+      ingress_move = ing_valid[p] && ing_ready[p];
+      if (ing_valid[p] && !ing_ready[p])
+        blocked_streak[p]++;
+      else
+        blocked_streak[p] = 0;
+      if (blocked_streak[p] > BLOCK_LIMIT) begin
+        fail($sformatf("watchdog: port %0d ingress held for %0d cycles", p, BLOCK_LIMIT));
+        finish_run();
+      end
+      if (ingress_move && !in_window) begin
+        model[p].push_word(driven[p], e);
+        if (first_accept[p] == 0)
+          first_accept[p] = e;
+        void'(stream[p].items.pop_front());
+      end
+
+      // egress
+      egress_move = egr_valid[p] && egr_ready[p];
+      if (egr_valid[p] && !egress_waiting[p])
+        presented[p] = e;
+      egress_waiting[p] = egr_valid[p] && !egr_ready[p];
+      if (egress_move && !in_window) begin
+        hrn_word_t w;
+        int seen_before;
+        w = egress_word(p);
+        seen_before = monitor[p].responses_seen;
+        monitor[p].check_word(w, e, presented[p], last_blocked[p]);
+        if (monitor[p].responses_seen != seen_before) begin
+          for (int j = 0; j < RSP_BYTES; j++)
+            last_response[p][j] = word_byte(w, j);
+          responses_total[p]++;
+        end
+        if (e >= window_start && e < window_end)
+          window_bytes[p] += longint'(segment_bytes(w));
+      end
+      if (e >= window_start && e < window_end) begin
+        if (!egress_move)
+          window_empty[p]++;
+        if (!ing_ready[p])
+          window_blocked[p]++;
+      end
+      monitor[p].tick(e, egr_ready[p]);
+    end
+  end
+
+  // stimulus and waits
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic void set_egress(int p, egress_mode_t mode, int percent = 100,
+                                     int high_low = 1, int high_high = 1, int low_low = 1, int low_high = 1);
+    egress_mode[p] = mode;
+    egress_percent[p] = percent;
+    burst_high_low[p] = high_low;
+    burst_high_high[p] = high_high;
+    burst_low_low[p] = low_low;
+    burst_low_high[p] = low_high;
+    burst_left[p] = 0;
+    burst_state[p] = 0;
+  endfunction
+
+  function automatic void all_egress(egress_mode_t mode);
+    for (int p = 0; p < P; p++)
+      set_egress(p, mode);
+  endfunction
+
+  function automatic bit streams_empty();
+    for (int p = 0; p < P; p++)
+      if (stream[p].items.size() > 0 || stream[p].segs > 0 || stream[p].pos > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit all_drained();
+    if (!streams_empty())
+      return 0;
+    for (int p = 0; p < P; p++)
+      if (!monitor[p].drained() || !model[p].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_ingress(int limit = 6000);
+    int waited = 0;
+    for (int p = 0; p < P; p++)
+      stream[p].flush();
+    while (!streams_empty()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        for (int p = 0; p < P; p++)
+          if (stream[p].items.size() > 0)
+            $display("port %0d: %0d ingress items waiting, ing_ready %b", p, stream[p].items.size(), ing_ready[p]);
+        fail($sformatf("watchdog: ingress streams not taken after %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit = 6000);
+    int waited = 0;
+    for (int p = 0; p < P; p++)
+      stream[p].flush();
+    while (!all_drained()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        for (int p = 0; p < P; p++)
+          if (!monitor[p].drained())
+            $display("port %0d: %0d packets and %0d responses outstanding", p, model[p].expected.size(),
+                     model[p].responses.size());
+        fail($sformatf("watchdog: traffic not drained after %0d cycles", limit));
+        finish_run();
+      end
+    end
+    cycles(4);
+  endtask
+
+  // returns once the bench has cleared its model, with the pin still low
+  task automatic start_reset(int length);
+    @(posedge clk);
+    reset_cleared = 0;
+    reset_hold = length;
+    while (!reset_cleared)
+      @(posedge clk);
+  endtask
+
+  // the release is seen once the fourth edge after it has passed
+  task automatic wait_released();
+    while (!(reset_rise > 0 && edges >= reset_rise + 4))
+      @(posedge clk);
+  endtask
+
+  function automatic void add_packet(int p, int length, int code);
+    byte unsigned bytes[$];
+    random_bytes(rng[p], length, bytes);
+    stream[p].packet(bytes, code);
+  endfunction
+
+  function automatic void add_request(int p, int command, int tag, int enable = 1, int delta_min = -48,
+                                      int delta_max = 48);
+    byte unsigned bytes[$];
+    request_bytes(command, tag, enable, delta_min, delta_max, rng[p], bytes);
+    stream[p].config_packet(bytes);
+  endfunction
+
+  function automatic int random_code(hrn_random r);
+    int pick;
+    pick = r.range(0, 99);
+    if (pick < 8)
+      return r.chance(50) ? DELTA_LIMIT : -DELTA_LIMIT;
+    if (pick < 16)
+      return r.chance(50) ? r.range(DELTA_LIMIT + 1, 63) : -r.range(DELTA_LIMIT + 1, 63);
+    if (pick < 28)
+      return 0;
+    return r.range(-DELTA_LIMIT, DELTA_LIMIT);
+  endfunction
+
+  function automatic int random_length(hrn_random r);
+    int pick;
+    pick = r.range(0, 99);
+    if (pick < 40)
+      return r.range(1, 64);
+    if (pick < 80)
+      return r.range(65, 200);
+    return r.range(201, 300);
+  endfunction
+
+  // random traffic; layouts, gaps, configuration and broken framing by percentage
+  function automatic void random_traffic(int p, int packets, int config_percent, int gap_percent, int idle_percent,
+                                         int close_percent, int broken_percent = 0);
+    hrn_random r;
+    byte unsigned bytes[$];
+    byte unsigned piece[$];
+    r = rng[p];
+    for (int i = 0; i < packets; i++) begin
+      if (r.chance(broken_percent)) begin
+        int length;
+        int code;
+        int split;
+        length = random_length(r);
+        code = random_code(r);
+        if (code < 0 && length <= -code)
+          length = -code + r.range(1, 20);
+        random_bytes(r, length, bytes);
+        case (r.range(0, 3))
+          // cut by the next start, with bytes kept
+          0: stream[p].packet(bytes, code, 1, 0);
+          // continuation without an open packet
+          1: begin
+            piece = bytes[0:(length > 40 ? 39 : length - 1)];
+            stream[p].packet(piece, 0, 0, r.chance(50));
+            add_packet(p, length, code);
+          end
+          // words without segments inside a packet
+          2: begin
+            split = r.range(1, length);
+            piece = bytes[0:split - 1];
+            stream[p].packet(piece, code, 1, 0);
+            repeat (r.range(1, 2))
+              stream[p].idle_word();
+            if (split < length) begin
+              piece = bytes[split:length - 1];
+              stream[p].packet(piece, 0, 0, 1);
+            end else
+              add_packet(p, r.range(1, 40), 0);
+          end
+          // a present segment above an absent slot
+          default: begin
+            add_packet(p, length, code);
+            stream[p].flush_hole();
+          end
+        endcase
+        continue;
+      end
+      if (r.chance(gap_percent))
+        stream[p].gap(r.range(1, 6));
+      if (r.chance(idle_percent))
+        stream[p].idle_word();
+      if (r.chance(idle_percent))
+        stream[p].skip(r.range(1, 12));
+      if (r.chance(config_percent)) begin
+        int pick;
+        pick = r.range(0, 99);
+        if (pick < 55)
+          add_request(p, 0, r.range(0, 255));
+        else if (pick < 80)
+          add_request(p, 1, r.range(0, 255));
+        else if (pick < 95) begin
+          int low;
+          int high;
+          low = r.range(-60, 20);
+          high = r.range(low, 60);
+          add_request(p, 1, r.range(0, 255), r.chance(85), low, high);
+        end else
+          add_request(p, r.range(2, 255), r.range(0, 255), 0, 3, -3);
+      end
+      add_packet(p, random_length(r), random_code(r));
+      if (r.chance(close_percent))
+        stream[p].flush();
+    end
+
+    // a packet left open by the last cut gets closed by one more start
+    if (broken_percent > 0)
+      add_packet(p, random_length(r), 0);
+    stream[p].flush();
+  endfunction
+
+  // free-running traffic that never stalls the front: delta 0 or below, at most three segments a word
+  task automatic preamble(int packets = 20);
+    for (int p = 0; p < P; p++) begin
+      stream[p].set_segs(1, 3);
+      for (int i = 0; i < packets; i++) begin
+        int length;
+        int code;
+        length = rng[p].range(1, 160);
+        code = -rng[p].range(0, length - 1 < DELTA_LIMIT ? length - 1 : DELTA_LIMIT);
+        if (rng[p].chance(20))
+          stream[p].skip(rng[p].range(1, 8));
+        if (rng[p].chance(15))
+          stream[p].gap(rng[p].range(1, 3));
+        add_packet(p, length, code);
+      end
+      stream[p].flush();
+      expect_counted[p] += packets;
+      stream[p].set_segs(1, SEGS);
+    end
+    wait_drained();
+  endtask
+
+  function automatic void fail_if_not(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // settings and counters after a reset, independent of the model
+  task automatic check_reset_values(int p, int tag);
+    fail_if_not(last_response[p][1] == byte'(tag), $sformatf("port %0d: response tag %0d, expected %0d", p,
+                last_response[p][1], tag));
+    fail_if_not(last_response[p][2] == 8'd1, $sformatf("port %0d: enable %0d after reset", p, last_response[p][2]));
+    fail_if_not(last_response[p][3] == 8'hD0, $sformatf("port %0d: delta_min %02h after reset", p,
+                last_response[p][3]));
+    fail_if_not(last_response[p][4] == 8'h30, $sformatf("port %0d: delta_max %02h after reset", p,
+                last_response[p][4]));
+    for (int i = 0; i < COUNTERS; i++) begin
+      longint unsigned value;
+      value = 0;
+      for (int j = 5; j >= 0; j--)
+        value = (value << 8) | last_response[p][8 + 6*i + j];
+      if (i == CNT_REQUESTS)
+        fail_if_not(value == 1, $sformatf("port %0d: requests %0d in the first response after reset", p, value));
+      else if (i != CNT_STALLS)
+        fail_if_not(value == 0, $sformatf("port %0d: counter %0d is %0d after reset", p, i, value));
+    end
+  endtask
+
+  // power virus: 28-byte IPv4 at +48 and 48-byte IPv6 at -48, full words, inverting bus
+  task automatic test_virus();
+    for (int p = 0; p < P; p++) begin
+      bit v4;
+      byte unsigned bytes[$];
+      stream[p].garbage = 0;
+      stream[p].invert = 1;
+      stream[p].set_segs(SEGS, SEGS);
+      stream[p].open_word();
+      v4 = !ipv6_first;
+      while (stream[p].words < 1216) begin
+        bytes.delete();
+        repeat (v4 ? 28 : 48) bytes.push_back(8'h00);
+        stream[p].packet(bytes, v4 ? DELTA_LIMIT : -DELTA_LIMIT);
+        v4 = !v4;
+      end
+      stream[p].flush();
+    end
+    count_percent = 90;
+    window_start = reset_rise + 4 + 64;
+    window_end = window_start + 1024;
+    wait_drained();
+  endtask
+
+  // delta 0, long and short packets in full words of at most three segments
+  task automatic test_line_rate();
+    for (int p = 0; p < P; p++) begin
+      stream[p].set_segs(3, 3);
+      while (stream[p].words < 1000) begin
+        add_packet(p, rng[p].range(64, 300), 0);
+        add_packet(p, rng[p].range(1, 30), 0);
+      end
+      stream[p].flush();
+    end
+    count_percent = 100;
+    window_start = reset_rise + 4 + 32;
+    window_end = window_start + 900;
+    watch_ready = 1;
+    wait_ingress();
+    watch_ready = 0;
+    wait_drained();
+    for (int p = 0; p < P; p++)
+      fail_if_not(ready_low[p] == 0, $sformatf("port %0d: ing_ready low in %0d cycles at delta 0", p, ready_low[p]));
+  endtask
+
+  task automatic test_random();
+    preamble();
+    for (int p = 0; p < P; p++) begin
+      case (seed % 3)
+        1: set_egress(p, EGR_ON);
+        2: set_egress(p, EGR_RANDOM, 55 + 5 * p);
+        default: set_egress(p, EGR_BURST, 100, 1, 4 + 4 * p, 1, 2 + 3 * p);
+      endcase
+      case (p % 4)
+        0: stream[p].set_segs(1, 4);
+        1: stream[p].set_segs(4, 4);
+        2: stream[p].set_segs(1, 2);
+        default: stream[p].set_segs(2, 3);
+      endcase
+      random_traffic(p, 250, 5, 6 + 2 * p, 5 + p, 10, seed == 1 ? 0 : 5);
+    end
+    wait_ingress();
+    all_egress(EGR_ON);
+    wait_drained();
+  endtask
+
+  task automatic test_backpressure();
+    preamble();
+    set_egress(0, EGR_RANDOM, 50);
+    set_egress(1, EGR_BURST, 100, 1, 3, 1, 3);
+    set_egress(2, EGR_BURST, 100, 5, 20, 2, 8);
+    set_egress(3, EGR_BURST, 100, 20, 60, 10, 40);
+    set_egress(4, EGR_BURST, 100, 30, 80, 60, 150);
+    set_egress(5, EGR_RANDOM, 85);
+    set_egress(6, EGR_BURST, 100, 1, 1, 1, 1);
+    set_egress(7, EGR_BURST, 100, 2, 4, 1, 1);
+    for (int p = 0; p < P; p++) begin
+      add_request(p, 0, 1);
+      random_traffic(p, 60, 0, 0, 2, 5);
+      add_request(p, 0, 2);
+      random_traffic(p, 40, 0, 0, 2, 5);
+    end
+    wait_ingress();
+
+    // every port stalled with the pipeline full, then released
+    all_egress(EGR_OFF);
+    for (int p = 0; p < P; p++)
+      random_traffic(p, 40, 0, 0, 0, 0);
+    cycles(220);
+    for (int p = 0; p < P; p++)
+      set_egress(p, EGR_BURST, 100, 1, 8, 1, 12);
+    wait_ingress();
+    for (int p = 0; p < P; p++)
+      add_request(p, 0, 3);
+    wait_ingress();
+    all_egress(EGR_ON);
+    wait_drained();
+  endtask
+
+  task automatic test_config();
+    byte unsigned a[$];
+    byte unsigned b[$];
+    byte unsigned bytes[$];
+    preamble();
+    for (int p = 0; p < P; p++) begin
+      if (p >= 4)
+        set_egress(p, EGR_BURST, 100, 1, 5, 1, 4);
+      stream[p].set_segs(SEGS, SEGS);
+
+      // writes between packets in one word
+      add_packet(p, 10, 20);
+      add_request(p, 1, 16, 0, -48, 48);
+      add_packet(p, 10, 20);
+      add_packet(p, 10, -5);
+      stream[p].flush();
+      add_request(p, 1, 17, 1, -10, 10);
+      add_packet(p, 20, 20);
+      add_packet(p, 20, 10);
+      add_request(p, 0, 18);
+      add_packet(p, 12, -10);
+      stream[p].flush();
+
+      // a write across words, then a read split 8 and 8
+      add_packet(p, 60, 8);
+      add_request(p, 1, 19, 1, -48, 48);
+      add_packet(p, 30, 8);
+      stream[p].flush();
+      add_packet(p, 56, 0);
+      add_request(p, 0, 20);
+      add_packet(p, 40, -3);
+      stream[p].flush();
+
+      // A, then 48 bytes of a packet; its last 20 bytes, then B
+      add_request(p, 0, 21);
+      random_bytes(rng[p], 68, bytes);
+      stream[p].packet(bytes, 12);
+      request_bytes(1, 22, 1, -30, 30, rng[p], b);
+      stream[p].config_packet(b);
+      add_packet(p, 40, 40);
+      add_packet(p, 40, 30);
+      stream[p].flush();
+
+      // A and B complete in one word, then data
+      request_bytes(0, 23, 0, 0, 0, rng[p], a);
+      stream[p].config_packet(a);
+      request_bytes(1, 24, 1, -48, 48, rng[p], b);
+      stream[p].config_packet(b);
+      add_packet(p, 70, 30);
+      stream[p].flush();
+    end
+    wait_drained();
+
+    // four requests in one word behind a stalled, full egress
+    for (int p = 0; p < P; p++) begin
+      set_egress(p, EGR_BURST, 100, 1, 2, 5, 12);
+      stream[p].set_segs(3, 3);
+      stream[p].words = 0;
+      while (stream[p].words < 40)
+        add_packet(p, rng[p].range(64, 200), rng[p].range(-20, 20));
+      stream[p].flush();
+      stream[p].set_segs(SEGS, SEGS);
+      add_request(p, 0, 30);
+      add_request(p, 1, 31, 1, -8, 8);
+      add_request(p, 0, 32);
+      add_request(p, 1, 33, 1, -48, 48);
+      stream[p].flush();
+      repeat (20)
+        add_packet(p, rng[p].range(64, 200), rng[p].range(-20, 20));
+      stream[p].flush();
+    end
+    wait_ingress();
+    all_egress(EGR_ON);
+    wait_drained();
+
+    // a read inside line-rate traffic: no idle egress cycle comes, so the gap request is needed
+    for (int p = 0; p < P; p++) begin
+      stream[p].set_segs(3, 3);
+      stream[p].words = 0;
+      while (stream[p].words < 60)
+        add_packet(p, rng[p].range(150, 300), 0);
+      add_request(p, 0, 40 + p);
+      while (stream[p].words < 420)
+        add_packet(p, rng[p].range(150, 300), 0);
+      stream[p].flush();
+    end
+    wait_drained();
+    for (int p = 0; p < P; p++)
+      add_request(p, 0, 50);
+    wait_drained();
+  endtask
+
+  task automatic test_reset();
+    byte unsigned bytes[$];
+    preamble();
+
+    // settings and counters away from their reset values
+    for (int p = 0; p < P; p++) begin
+      add_request(p, 1, 1, p % 2, -20, 20);
+      random_traffic(p, 10, 0, 5, 5, 10);
+    end
+    wait_drained();
+
+    // egress stalled, an open packet on every port, more traffic backed up on half of them
+    all_egress(EGR_OFF);
+    for (int p = 0; p < P; p++) begin
+      add_packet(p, 30, 4);
+      random_bytes(rng[p], 100, bytes);
+      stream[p].packet(bytes, 6, 1, 0);
+    end
+    wait_ingress();
+    for (int p = 4; p < P; p++) begin
+      add_request(p, 0, 2);
+      random_traffic(p, 30, 0, 0, 0, 0);
+    end
+    cycles(60);
+
+    // reset; the first access and the continuation of the cut packet wait at the port
+    for (int p = 0; p < P; p++) begin
+      stream[p].items.delete();
+      stream[p].open_word();
+    end
+    all_egress(EGR_ON);
+    start_reset(5);
+    for (int p = 0; p < P; p++) begin
+      stream[p].set_segs(SEGS, SEGS);
+      random_bytes(rng[p], 20, bytes);
+      if (p < 4) begin
+        stream[p].packet(bytes, 0, 0, 1);
+        add_request(p, 0, 3);
+      end else begin
+        add_request(p, 0, 3);
+        stream[p].flush();
+        stream[p].packet(bytes, 0, 0, 1);
+      end
+      stream[p].flush();
+      add_packet(p, 50, 10);
+      stream[p].flush();
+    end
+    wait_released();
+    for (int p = 0; p < P; p++)
+      fail_if_not(first_accept[p] == reset_rise + 4, $sformatf("port %0d: first word after reset taken at edge %0d, not %0d",
+                  p, first_accept[p], reset_rise + 4));
+    wait_drained();
+    for (int p = 0; p < P; p++)
+      check_reset_values(p, 3);
+
+    // traffic after the reset, then a shortest reset with egress flowing
+    for (int p = 0; p < P; p++) begin
+      random_traffic(p, 20, 0, 5, 5, 10);
+      add_request(p, 0, 4);
+      random_traffic(p, 40, 0, 0, 0, 0);
+    end
+    cycles(40);
+    for (int p = 0; p < P; p++) begin
+      stream[p].items.delete();
+      stream[p].open_word();
+    end
+    start_reset(2);
+    for (int p = 0; p < P; p++) begin
+      add_request(p, 0, 5);
+      random_traffic(p, 10, 0, 0, 0, 0);
+    end
+    wait_released();
+    wait_drained();
+    for (int p = 0; p < P; p++)
+      check_reset_values(p, 5);
+  endtask
+
+  task automatic test_limits();
+    byte unsigned bytes[$];
+    hrn_word_t w;
+    preamble();
+    for (int p = 0; p < P; p++) begin
+      stream[p].set_segs(SEGS, SEGS);
+      add_request(p, 0, 1);
+
+      // codes outside -48 to +48
+      add_packet(p, 60, 49);
+      add_packet(p, 60, 63);
+      add_packet(p, 60, -49);
+      add_packet(p, 60, -63);
+      add_packet(p, 60, 48);
+      add_packet(p, 60, -48);
+      add_packet(p, 60, 0);
+      add_request(p, 0, 2);
+
+      // configured limits
+      add_request(p, 1, 3, 1, -20, 30);
+      add_packet(p, 60, -48);
+      add_packet(p, 60, -21);
+      add_packet(p, 60, -20);
+      add_packet(p, 60, 0);
+      add_packet(p, 60, 30);
+      add_packet(p, 60, 31);
+      add_packet(p, 60, 48);
+      add_packet(p, 60, 50);
+      add_request(p, 0, 4);
+
+      // resizing disabled
+      add_request(p, 1, 5, 0, -20, 30);
+      add_packet(p, 60, 48);
+      add_packet(p, 30, -48);
+      add_packet(p, 60, 60);
+      add_packet(p, 60, 20);
+      add_request(p, 0, 6);
+
+      // empty and single-value ranges
+      add_request(p, 1, 7, 1, 10, -10);
+      add_packet(p, 40, 0);
+      add_packet(p, 40, 5);
+      add_packet(p, 40, -5);
+      add_request(p, 1, 8, 1, 0, 0);
+      add_packet(p, 40, 0);
+      add_packet(p, 40, 1);
+      add_packet(p, 40, -1);
+
+      // defaults back; unknown commands neither write nor fail
+      add_request(p, 1, 9, 1, -48, 48);
+      add_request(p, 2, 10, 0, 5, -5);
+      add_request(p, 255, 11, 0, 5, -5);
+      add_packet(p, 60, 48);
+      add_packet(p, 60, -48);
+      stream[p].flush();
+
+      // seg_valid not a run from slot 0: 1011 keeps two, 0110 none, 0101 one
+      w = '0;
+      for (int j = 0; j < BYTES; j++)
+        w.data[8*j +: 8] = rng[p].data_byte();
+      w.seg_valid = 4'b1011;
+      w.seg_sop = 4'b1111;
+      w.seg_eop = 4'b1111;
+      w.seg_start = {6'd50, 6'd40, 6'd20, 6'd0};
+      w.seg_end = {6'd63, 6'd49, 6'd39, 6'd19};
+      w.seg_delta = {7'd7, 7'd6, 7'd0, 7'd5};
+      stream[p].raw_word(w);
+      w.seg_valid = 4'b0110;
+      w.seg_delta = {7'd0, 7'd3, 7'd3, 7'd3};
+      stream[p].raw_word(w);
+      w.seg_valid = 4'b0101;
+      w.seg_sop = 4'b0101;
+      w.seg_eop = 4'b0100;
+      w.seg_start = {6'd60, 6'd40, 6'd30, 6'd0};
+      w.seg_end = {6'd63, 6'd50, 6'd35, 6'd29};
+      w.seg_delta = {7'd0, 7'd2, 7'd0, 7'd9};
+      stream[p].raw_word(w);
+      random_bytes(rng[p], 25, bytes);
+      stream[p].packet(bytes, 0, 0, 1);
+      stream[p].flush();
+
+      // continuations without an open packet
+      random_bytes(rng[p], 20, bytes);
+      stream[p].packet(bytes, 0, 0, 1);
+      add_packet(p, 20, 3);
+      random_bytes(rng[p], 10, bytes);
+      stream[p].packet(bytes, 0, 0, 1);
+      stream[p].flush();
+      random_bytes(rng[p], 30, bytes);
+      stream[p].packet(bytes, 0, 0, 0);
+      random_bytes(rng[p], 30, bytes);
+      stream[p].packet(bytes, 0, 0, 1);
+      add_packet(p, 15, 0);
+      stream[p].flush();
+
+      // a start while a packet is open cuts it
+      random_bytes(rng[p], 40, bytes);
+      stream[p].packet(bytes, 4, 1, 0);
+      add_packet(p, 30, 0);
+      random_bytes(rng[p], 40, bytes);
+      stream[p].packet(bytes, -10, 1, 0);
+      add_packet(p, 30, 2);
+      stream[p].flush();
+
+      // words without segments, between packets and inside one
+      stream[p].idle_word();
+      random_bytes(rng[p], 40, bytes);
+      stream[p].packet(bytes, 8, 1, 0);
+      stream[p].idle_word();
+      stream[p].idle_word();
+      random_bytes(rng[p], 40, bytes);
+      stream[p].packet(bytes, 0, 0, 1);
+      stream[p].idle_word();
+      add_request(p, 0, 12);
+
+      // configuration packets of other lengths take no request
+      random_bytes(rng[p], 12, bytes);
+      stream[p].config_packet(bytes);
+      random_bytes(rng[p], 20, bytes);
+      stream[p].config_packet(bytes);
+      stream[p].flush();
+      add_packet(p, 55, 0);
+      random_bytes(rng[p], 17, bytes);
+      stream[p].config_packet(bytes);
+      add_packet(p, 20, 0);
+      random_bytes(rng[p], 8, bytes);
+      stream[p].packet(bytes, CODE_CONFIG, 1, 0);
+      add_packet(p, 20, 1);
+      add_request(p, 0, 13);
+
+      // a request that cuts an open data packet, then data
+      random_bytes(rng[p], 30, bytes);
+      stream[p].packet(bytes, 0, 1, 0);
+      add_request(p, 0, 14);
+      add_packet(p, 40, 0);
+      add_packet(p, 40, -4);
+      add_request(p, 0, 15);
+      stream[p].flush();
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_directed();
+    byte unsigned bytes[$];
+    byte unsigned piece[$];
+    int counted_before[P];
+    preamble();
+
+    // 100 bytes at -48 from byte 62, three idle ingress cycles
+    for (int p = 0; p < P; p++) begin
+      counted_before[p] = monitor[p].counted;
+      stream[p].set_segs(SEGS, SEGS);
+      add_packet(p, 62, 0);
+      random_bytes(rng[p], 100, bytes);
+      piece = bytes[0:1];
+      stream[p].packet(piece, -48, 1, 0);
+      if (p % 2 == 0)
+        stream[p].gap(3);
+      piece = bytes[2:65];
+      stream[p].packet(piece, -48, 0, 0);
+      if (p % 2 == 1)
+        stream[p].gap(3);
+      piece = bytes[66:99];
+      stream[p].packet(piece, -48, 0, 1);
+      stream[p].flush();
+    end
+    wait_drained();
+    for (int p = 0; p < P; p++) begin
+      fail_if_not(monitor[p].counted - counted_before[p] == 2, $sformatf("port %0d: %0d of 2 packets counted around the -48 packet at byte 62",
+                  p, monitor[p].counted - counted_before[p]));
+      expect_counted[p] += 2;
+    end
+
+    // three back-to-back words of 28-byte packets at +48; the growth stalls the front, so a packet counts
+    // only if ing_ready stayed high, and then its latency must hold
+    for (int p = 0; p < P; p++) begin
+      counted_before[p] = monitor[p].counted;
+      repeat (7)
+        add_packet(p, 28, 48);
+      stream[p].flush();
+    end
+    wait_drained();
+    for (int p = 0; p < P; p++)
+      $display("port %0d: %0d of 7 packets at +48 counted", p, monitor[p].counted - counted_before[p]);
+
+    // fill 30 of three packet pieces, then a word of four segments
+    for (int p = 0; p < P; p++) begin
+      add_packet(p, 34, 30);
+      add_packet(p, 10, 0);
+      add_packet(p, 10, 0);
+      if (p % 2 == 0) begin
+        add_packet(p, 10, 0);
+        stream[p].flush();
+        repeat (4)
+          add_packet(p, 16, 0);
+      end else begin
+        random_bytes(rng[p], 26, bytes);
+        piece = bytes[0:9];
+        stream[p].packet(piece, 0, 1, 0);
+        piece = bytes[10:25];
+        stream[p].packet(piece, 0, 0, 1);
+        repeat (3)
+          add_packet(p, 16, 0);
+      end
+      stream[p].flush();
+      repeat (3)
+        add_packet(p, 16, 2);
+      add_packet(p, 16, 0);
+      stream[p].flush();
+    end
+    wait_drained();
+
+    // removals that span words
+    for (int p = 0; p < P; p++) begin
+      add_packet(p, 40, 0);
+      add_packet(p, 100, -48);
+      stream[p].flush();
+      add_packet(p, 40, 0);
+      add_packet(p, 48, -48);
+      add_packet(p, 30, 0);
+      stream[p].flush();
+      add_packet(p, 60, 0);
+      random_bytes(rng[p], 64, bytes);
+      piece = bytes[0:3];
+      stream[p].packet(piece, -48, 1, 0);
+      stream[p].idle_word();
+      piece = bytes[4:63];
+      stream[p].packet(piece, -48, 0, 1);
+      add_packet(p, 20, -19);
+      add_packet(p, 20, -20);
+      add_packet(p, 20, -30);
+      add_packet(p, 1, 0);
+      stream[p].flush();
+    end
+    wait_drained();
+  endtask
+
+  // verdict
+  function automatic void finish_run();
+    int latency;
+    int total_counted;
+    latency = 0;
+    total_counted = 0;
+    for (int p = 0; p < P; p++) begin
+      if (monitor[p].latency_max > latency)
+        latency = monitor[p].latency_max;
+      total_counted += monitor[p].counted;
+      $display("port %0d: packets %0d, counted %0d (at least %0d), latency %0d, responses %0d, longest response wait %0d",
+               p, monitor[p].kept_seen, monitor[p].counted, expect_counted[p], monitor[p].latency_max,
+               responses_total[p], monitor[p].response_wait_max);
+    end
+    $display("FIGURE latency_cycles %0d", latency);
+    if (total_counted == 0)
+      fail("no packet counted for latency");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      fail("no +period_ns given");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "virus";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_port));
+    begin
+      string order;
+      if ($value$plusargs("order=%s", order))
+        ipv6_first = order == "ipv6_first";
+    end
+
+    for (int p = 0; p < P; p++) begin
+      rng[p] = new(longint'(seed) * 1000 + p);
+      stream[p] = new(rng[p]);
+      model[p] = new(p);
+      monitor[p] = new(p, model[p]);
+      monitor[p].verbose = $test$plusargs("verbose");
+      for (int j = 0; j < 16; j++)
+        virus_pattern[p][32*j +: 32] = rng[p].next();
+      driven[p] = '0;
+      last_blocked[p] = 0;
+      presented[p] = 0;
+      egress_waiting[p] = 0;
+      first_accept[p] = 0;
+      blocked_streak[p] = 0;
+      window_bytes[p] = 0;
+      window_empty[p] = 0;
+      window_blocked[p] = 0;
+      ready_low[p] = 0;
+      expect_counted[p] = 0;
+      responses_total[p] = 0;
+      set_egress(p, EGR_ON);
+    end
+
+    // reset at the start, egress ready throughout
+    reset_fall = 1;
+    reset_hold = 7;
+    @(posedge clk);
+    while (!rst_n)
+      @(posedge clk);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "virus": test_virus();
+      "line_rate": test_line_rate();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "reset": test_reset();
+      "limits": test_limits();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // idle tail: nothing more may leave
+    all_egress(EGR_ON);
+    cycles(40);
+    for (int p = 0; p < P; p++) begin
+      monitor[p].final_check(edges);
+      if (count_percent > 0)
+        fail_if_not(monitor[p].counted * 100 >= monitor[p].kept_seen * count_percent,
+                    $sformatf("port %0d: %0d of %0d packets counted for latency, below %0d%%", p, monitor[p].counted,
+                              monitor[p].kept_seen, count_percent));
+      fail_if_not(monitor[p].counted >= expect_counted[p], $sformatf("port %0d: %0d packets counted for latency, expected at least %0d",
+                  p, monitor[p].counted, expect_counted[p]));
+    end
+
+    if (window_end > window_start) begin
+      longint total;
+      int gbps;
+      total = 0;
+      for (int p = 0; p < P; p++) begin
+        total += window_bytes[p];
+        $display("port %0d: %0d segment bytes in %0d cycles, %0d cycles without a word, %0d with ing_ready low", p,
+                 window_bytes[p], window_end - window_start, window_empty[p], window_blocked[p]);
+      end
+      gbps = $rtoi(real'(total) * 8.0 / (real'(window_end - window_start) * period_ns) + 0.5);
+      // edge e lies at (e - 0.5) periods; the window bounds serve as the power window
+      if (test_name == "virus") begin
+        $display("FIGURE egress_gbps %0d", gbps);
+        $display("FIGURE window_start_ns %0d", $rtoi((real'(window_start) - 0.5) * period_ns + 0.5));
+        $display("FIGURE window_end_ns %0d", $rtoi((real'(window_end) - 0.5) * period_ns + 0.5));
+      end
+      else
+        $display("egress %0d Gb/s", gbps);
+      if (test_name == "line_rate" || ipv6_first)
+        for (int p = 0; p < P; p++)
+          fail_if_not(window_bytes[p] == 64 * (window_end - window_start), $sformatf("port %0d: %0d segment bytes in the window, not one full word a cycle",
+                      p, window_bytes[p]));
+    end
+    finish_run();
+  end
+
+endmodule
