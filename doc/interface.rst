@@ -138,6 +138,11 @@ not fit the tile's two-word window, is taken over several cycles, and ing_ready
 falls meanwhile. A positive delta that does not fit the window together with
 the segment's bytes is issued first, and the bytes follow in the next cycle.
 
+Every stall that holds the tile's input lowers in_ready in the next cycle,
+and the top lowers ing_ready in the cycle after it sees in_ready low. Skid
+entries absorb the words that were already under way. A packet therefore
+never waits behind growth or a long word while ing_ready stays high.
+
 Latency
 ~~~~~~~
 
@@ -226,6 +231,15 @@ the segments of the word ahead of that packet at once, and holds the packet
 and the rest of the word (ing_ready low) until the response has left. So two
 configuration packets in one word, or a configuration packet after the end of
 a data packet whose start is still in flight, never hang the port.
+
+A configuration packet whose start arrives while a data packet is open cuts
+that packet, as any start of packet does (see Ingress rules): the cut packet
+gets no end on the egress. If the configuration packet is held, the egress
+would never come to a packet end. The extractor therefore tells the responder
+that the port is held at a start of packet, and the responder may then insert
+the pending response as soon as the tile has offered no word for 32
+consecutive cycles with out_ready high, because by then every byte sent ahead
+of the held packet has left the tile.
 
 Counters
 ~~~~~~~~
