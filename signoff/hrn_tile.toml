@@ -25,3 +25,60 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is held low in functional mode"
+
+# tile boundary budgets: the share of the period outside the tile, from the plan
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_pct = [0.0, 50.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_req_*"
+modes = ["func"]
+input_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rsp_gap_req"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_pct = [0.0, 45.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_rsp_*"
+modes = ["func"]
+output_pct = [0.0, 45.0]
+load_ff = 4.0
+
+# scan ports, and every port in shift mode
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
