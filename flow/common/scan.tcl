@@ -1,0 +1,147 @@
+proc scan_twin {master} {
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} { return SDFHx${drive}_ASAP7_75t_$flavour }
+    return ""
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# the scan flops have the same QN polarity as the flops they replace, so only SE and SI are new
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set enable [port_net scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        set master [[ord::get_db] findMaster $twin]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+        set region [$inst getRegion]
+        set group [$inst getGroup]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $master $name]
+        dict for {pin net} $nets { if {$net ne "NULL"} { [$scan findITerm $pin] connect $net } }
+        [$scan findITerm SE] connect $enable
+        if {$group ne "NULL"} { $group addInst $scan }
+        incr count
+    }
+    puts "scan flops swapped in: $count"
+}
+
+proc scan_flops {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set inst
+    }
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# north to south in bands of rows, alternate bands run the other way
+proc snake_order {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set row [expr {-($y / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# a chain from an input net through the flops' SI and QN pins; returns the net after the last flop
+proc link_chain {from flops} {
+    set net $from
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+            [$flop findITerm QN] connect $net
+        }
+    }
+    return $net
+}
+
+# the port loses its constant driver, which goes with its net once nothing else reads it
+proc drive_scan_out {name net} {
+    set port [[ord::get_db_block] findBTerm $name]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+        if {[llength [$old getBTerms]] == 0} {
+            set readers [lmap iterm [$old getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+            if {![llength $readers]} {
+                foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                odb::dbNet_destroy $old
+            }
+        }
+    }
+    $port connect $net
+}
+
+# clusters of at most fanout sinks: vertical strips, then runs along y within each strip
+proc cluster_sinks {sinks fanout} {
+    set count [llength $sinks]
+    set strips [expr {max(1, int(ceil(sqrt($count / double($fanout)))))}]
+    set keyed [lsort -integer -index 0 [lmap sink $sinks { list {*}[centre [lindex $sink 0]] $sink }]]
+    set per_strip [expr {int(ceil($count / double($strips)))}]
+    set clusters {}
+    for {set start 0} {$start < $count} {incr start $per_strip} {
+        set strip [lsort -integer -index 1 [lrange $keyed $start [expr {$start + $per_strip - 1}]]]
+        for {set first 0} {$first < [llength $strip]} {incr first $fanout} {
+            lappend clusters [lmap entry [lrange $strip $first [expr {$first + $fanout - 1}]] { lindex $entry 2 }]
+        }
+    }
+    return $clusters
+}
+
+# buffer tree on a port's net; sinks are {object iterm} pairs, object being an instance with a placement
+proc build_buffer_tree {port_name buffer fanouts} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set root [port_net $port_name]
+    set sinks {}
+    foreach iterm [$root getITerms] { if {[$iterm isInputSignal]} { lappend sinks [list [$iterm getInst] $iterm] } }
+    set level 0
+    set buffers {}
+    foreach fanout $fanouts {
+        set parents {}
+        set index 0
+        foreach cluster [cluster_sinks $sinks $fanout] {
+            set name "${port_name}_tree_${level}_$index"
+            set inst [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            set xs [lmap sink $cluster { lindex [centre [lindex $sink 0]] 0 }]
+            set ys [lmap sink $cluster { lindex [centre [lindex $sink 0]] 1 }]
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm Y] connect $net
+            foreach sink $cluster {
+                set iterm [lindex $sink 1]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$inst findITerm A] connect $root
+            lappend parents [list $inst [$inst findITerm A]]
+            lappend buffers $inst
+            incr index
+        }
+        puts "$port_name tree level $level: [llength $parents] buffers"
+        set sinks $parents
+        incr level
+    }
+    foreach inst $buffers { $inst setDoNotTouch 1 }
+}

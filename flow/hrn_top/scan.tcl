@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+proc matching_flops {flops patterns} {
+    lmap flop $flops {
+        set name [string map {\\ {}} [$flop getName]]
+        set hit 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1 } }
+        if {!$hit} continue
+        set flop
+    }
+}
+
+proc flop_quarters {flops} {
+    set flops [lmap entry [lsort -integer -index 0 [lmap flop $flops { list [lindex [centre $flop] 0] $flop }]] { lindex $entry 1 }]
+    set count [llength $flops]
+    lmap quarter {0 1 2 3} { lrange $flops [expr {$quarter * $count / 4}] [expr {($quarter + 1) * $count / 4 - 1}] }
+}
+
+# chain 4p+c: scan_in on the north edge, a quarter of port p's ingress and extractor flops, chain c
+# of tile p, a quarter of its egress and responder flops, scan_out on the south edge; the shared
+# reset flops go at the heads of the chains whose scan_in pins are nearest, so that no chain ends on
+# the synchronizer's first stage
+proc stitch_scan_chains {} {
+    global ports row_height
+    set block [ord::get_db_block]
+    set band [expr {round(4 * $row_height * [$block getDbUnitsPerMicron])}]
+    set all [scan_flops]
+    set heads [dict create]
+    foreach flop [matching_flops $all {u_reset_sync.* port_rst_n*}] {
+        lassign [centre $flop] x y
+        set nearest {}
+        for {set index 0} {$index < 4 * $ports} {incr index} {
+            if {[dict exists $heads $index]} continue
+            lassign [centre [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]] pin_x pin_y
+            lappend nearest [list [expr {abs($pin_x - $x) + abs($pin_y - $y)}] $index]
+        }
+        dict set heads [lindex [lsort -integer -index 0 $nearest] 0 1] $flop
+    }
+    for {set port 0} {$port < $ports} {incr port} {
+        set tile [$block findInst u_tile$port]
+        set north [flop_quarters [matching_flops $all [list "g_port\\\[$port\\\].u_ingress.*" "g_port\\\[$port\\\].u_extractor.*"]]]
+        set south [flop_quarters [matching_flops $all [list "g_port\\\[$port\\\].u_egress.*" "g_port\\\[$port\\\].u_responder.*"]]]
+        for {set chain 0} {$chain < 4} {incr chain} {
+            set index [expr {4 * $port + $chain}]
+            set head [expr {[dict exists $heads $index] ? [dict get $heads $index] : {}}]
+            set ingress [concat $head [snake_order [lindex $north $chain] $band]]
+            set tail [link_chain [port_net "scan_in\[$index\]"] $ingress]
+
+            set tile_in [$tile findITerm "scan_in\[$chain\]"]
+            $tile_in disconnect
+            $tile_in connect $tail
+            set tile_out [$tile findITerm "scan_out\[$chain\]"]
+            set net [$tile_out getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "u_tile${port}_scan_out_$chain"]
+                $tile_out connect $net
+            }
+
+            set egress [snake_order [lindex $south $chain] $band]
+            drive_scan_out "scan_out\[$index\]" [link_chain $net $egress]
+            puts "scan chain $index: [llength $ingress] + tile chain $chain + [llength $egress] flops"
+        }
+    }
+}
