@@ -24,13 +24,20 @@ floorplan-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/congestion.png
 flow-ci: synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top
 
-.PHONY: cts-tile route-tile eco-tile cts-top route-top eco-top
+.PHONY: cts-tile route-tile eco-tile gds-tile cts-top route-top eco-top gds-top flow-route
 cts-tile: $(TILE_DIR)/cts.odb
-route-tile: $(TILE_DIR)/routed.odb
-eco-tile: $(TILE_DIR)/eco.odb
+route-tile: $(TILE_DIR)/final.odb
+eco-tile: $(TILE_DIR)/final.odb
+gds-tile: $(TILE_DIR)/final.gds
 cts-top: $(TOP_DIR)/cts.odb
-route-top: $(TOP_DIR)/routed.odb
-eco-top: $(TOP_DIR)/eco.odb
+route-top: $(TOP_DIR)/final.odb
+eco-top: $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds
+flow-route: gds-tile gds-top
+
+# the top's layout stages take the routed tile's views; placement alone takes the placed tile's
+ROUTE_GOALS := cts-top route-top eco-top gds-top flow-route
+TILE_VIEW_SOURCE ?= $(if $(filter $(ROUTE_GOALS),$(MAKECMDGOALS)),final,placed)
 
 # a stage reruns only when the contents of its inputs change: each stamp holds their hashes and is
 # rewritten only when these differ, so its date moves with the contents alone; a stamp's note of
@@ -39,6 +46,7 @@ STAMP = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_NOTE)'
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 COMMON_FLOW := flow/common/settings.tcl flow/common/scan.tcl
+LATE_FLOW := flow/common/report.tcl
 TILE_FLOW := $(COMMON_FLOW) flow/hrn_tile/setup.tcl flow/hrn_tile/scan.tcl
 TOP_FLOW := $(COMMON_FLOW) flow/hrn_top/setup.tcl flow/hrn_top/scan.tcl
 TILE_VIEWS := $(TILE_DIR)/hrn_tile.lef $(TILE_DIR)/hrn_tile_slow.lib $(TILE_DIR)/hrn_tile_typical.lib $(TILE_DIR)/hrn_tile_fast.lib
@@ -62,25 +70,26 @@ $(TILE_DIR)/placed.odb: $(TILE_DIR)/place.stamp
 	$(call layout_recipe,hrn_tile,place)
 	grep -E "^placed:|GRT-9011" $(TILE_DIR)/place.log
 
-$(TILE_DIR)/cts.stamp: $(TILE_DIR)/placed.odb $(TILE_FLOW) flow/hrn_tile/cts.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/placed.odb $(TILE_FLOW) $(LATE_FLOW) flow/hrn_tile/cts.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
 	$(call layout_recipe,hrn_tile,cts)
 
-$(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb $(TILE_FLOW) flow/hrn_tile/route.tcl FORCE ; @$(STAMP)
+$(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb $(TILE_FLOW) $(LATE_FLOW) flow/hrn_tile/route.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/route.stamp
 	$(call layout_recipe,hrn_tile,route)
 
-$(TILE_DIR)/eco.stamp: $(TILE_DIR)/routed.odb $(TILE_FLOW) flow/hrn_tile/eco.tcl FORCE ; @$(STAMP)
-$(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/routed.odb $(TILE_FLOW) $(LATE_FLOW) flow/hrn_tile/eco.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
+$(TILE_DIR)/final.odb: $(TILE_DIR)/eco.stamp
 	$(call layout_recipe,hrn_tile,eco)
 
-# timing views of the placed tile, one corner a session, from constraints without port drivers
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/placed.odb $(TILE_FLOW) flow/hrn_tile/abstract.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
+# timing views of the placed or the final tile, one corner a session, from constraints without port drivers
+$(TILE_DIR)/abstract.stamp: private STAMP_NOTE = $(TILE_VIEW_SOURCE)
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/$(TILE_VIEW_SOURCE).odb $(TILE_FLOW) flow/hrn_tile/abstract.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
 $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
 	grep -v '^set_driving_cell' $(FLOW_SDC_hrn_tile) > $(TILE_DIR)/abstract.sdc
-	$(call layout_recipe,hrn_tile,abstract,abstract_slow,CORNER=slow ABSTRACT_SDC=$(TILE_DIR)/abstract.sdc)
-	$(call layout_recipe,hrn_tile,abstract,abstract_fast,CORNER=fast ABSTRACT_SDC=$(TILE_DIR)/abstract.sdc)
-	$(call layout_recipe,hrn_tile,abstract,abstract_typical,CORNER=typical ABSTRACT_SDC=$(TILE_DIR)/abstract.sdc)
+	$(call layout_recipe,hrn_tile,abstract,abstract_slow,CORNER=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) ABSTRACT_SDC=$(TILE_DIR)/abstract.sdc)
+	$(call layout_recipe,hrn_tile,abstract,abstract_fast,CORNER=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) ABSTRACT_SDC=$(TILE_DIR)/abstract.sdc)
+	$(call layout_recipe,hrn_tile,abstract,abstract_typical,CORNER=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) ABSTRACT_SDC=$(TILE_DIR)/abstract.sdc)
 
 # top
 $(TOP_DIR)/synth.stamp: private STAMP_NOTE = $(PLATFORM_DIR) $(SYNTH_EFFORT) $(SYNTH_LATE_DERATE)
@@ -101,17 +110,33 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call layout_recipe,hrn_top,place)
 	grep -E "^placed:|GRT-9011" $(TOP_DIR)/place.log
 
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_FLOW) flow/hrn_top/cts.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_top/cts.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call layout_recipe,hrn_top,cts)
 
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb $(TOP_FLOW) flow/hrn_top/route.tcl FORCE ; @$(STAMP)
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_top/route.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call layout_recipe,hrn_top,route)
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_FLOW) flow/hrn_top/eco.tcl FORCE ; @$(STAMP)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_top/eco.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
 	$(call layout_recipe,hrn_top,eco)
+
+# GDS by KLayout: every cell from its own GDS, the tile's too, and wires, vias and pins from the DEF
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+STREAM = taskset -c $(CPUS) klayout -zz -r flow/common/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/common/stream.py
+	$(STREAM) -rd layout_def=$(abspath $(TILE_DIR)/final.def) -rd out=$(abspath $@) \
+	-rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" > $(TILE_DIR)/stream.log 2>&1 || { tail -20 $(TILE_DIR)/stream.log; exit 1; }
+	tail -1 $(TILE_DIR)/stream.log
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/common/stream.py
+	$(STREAM) -rd layout_def=$(abspath $(TOP_DIR)/final.def) -rd out=$(abspath $@) \
+	-rd lefs="$(CELL_LEFS) $(abspath $(TILE_DIR)/hrn_tile.lef)" -rd gds="$(CELL_GDS) $(abspath $(TILE_DIR)/final.gds)" \
+	> $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; exit 1; }
+	tail -1 $(TOP_DIR)/stream.log
 
 # congestion pictures of the placed levels, from their DEF, by the open OpenROAD build
 $(TILE_DIR)/congestion.png: $(TILE_DIR)/placed.odb flow/common/picture.tcl
@@ -122,3 +147,4 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/placed.odb flow/common/picture.tcl
 	DEF=$(TOP_DIR)/placed.def IMAGE=$@ TOP_LAYER=M7 MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	taskset -c $(CPUS) openroad -no_init -gui flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 include checks.mk
+include tools/eqcheck.mk

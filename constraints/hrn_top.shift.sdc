@@ -15,16 +15,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# drivers and loads
-set ingress_inputs [get_ports {ing_valid[*] ing_data[*] ing_seg_*}]
-set egress_outputs [get_ports {egr_valid[*] egr_data[*] egr_seg_*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $ingress_inputs
-set_load 2 [get_ports {ing_ready[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {egr_ready[*]}]
-set_load 8 $egress_outputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n test_mode scan_en scan_in[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk scan_clk}]
-set_load 4 [get_ports {scan_out[*]}]
+# drivers and loads: in shift mode every port has the test equipment's driver and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
