@@ -36,8 +36,8 @@ signoff_step() {
   signoff run "$config" -j "${SIGNOFF_CORES:-8}" --out "$folder" "$@"
 }
 
-step signoff_tile_function signoff_step signoff/hrn_tile.toml build/ci/signoff-tile --only "lock,design,bench${CI_EXTRA_CHECKS:+,$CI_EXTRA_CHECKS}"
-step signoff_top_function signoff_step signoff/hrn_top.toml build/ci/signoff-top --only "lock,design,bench${CI_EXTRA_CHECKS:+,$CI_EXTRA_CHECKS}"
+step signoff_tile_function signoff_step signoff/hrn_tile.toml build/ci/signoff-tile --only lock,design,bench,mutants
+step signoff_top_function signoff_step signoff/hrn_top.toml build/ci/signoff-top --only lock,design,bench,mutants
 
 step flow make flow-ci
 
