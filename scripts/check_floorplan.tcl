@@ -231,6 +231,22 @@ if {$level eq "hrn_top"} {
         }
         result pin_columns $pin_columns_ok "each port's data pins lie over or under its own tile"
     }
+    # band fill, recorded for the plan's band sizing
+    set tile_bottom [um [[[lindex $tiles 0] getBBox] yMin]]
+    set tile_top [um [[[lindex $tiles 0] getBBox] yMax]]
+    set north_area 0.0
+    set south_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || [$master isFiller]} continue
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set y [um [[$inst getBBox] yMin]]
+        if {$y >= $tile_top} { set north_area [expr {$north_area + $area}] }
+        if {$y < $tile_bottom} { set south_area [expr {$south_area + $area}] }
+    }
+    set north_fill [expr {100.0 * $north_area / ($die_w * ($die_h - $tile_top))}]
+    set south_fill [expr {100.0 * $south_area / ($die_w * $tile_bottom)}]
+    result bands 1 [format "north band %.2f um high, %.0f%% filled; south band %.2f um high, %.0f%% filled (recorded, no target)" [expr {$die_h - $tile_top}] $north_fill $tile_bottom $south_fill]
     set aspect [expr {$die_w / $die_h}]
     result aspect [expr {$aspect >= 4.5 && $aspect <= 5.5}] [format "die %.1f x %.1f um, %.2f:1 (plan 5:1)" $die_w $die_h $aspect]
 }
