@@ -148,3 +148,4 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/placed.odb flow/common/picture.tcl
 	taskset -c $(CPUS) openroad -no_init -gui flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 include checks.mk
 include tools/eqcheck.mk
+include tests/lane_toggle/lane_toggle.mk
