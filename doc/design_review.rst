@@ -27,8 +27,9 @@ First round
      - The tile is laid out as eight bit-plane columns, and data pins are
        placed bit plane first at both levels, so that no byte shift leaves
        its column.
-     - Tile global route at placement (overflow and congestion map in
-       runs/); pin order held by the floorplan check in CI.
+     - Tile placement (r02): no global-route overflow, and the congestion
+       map shows the eight columns; pin order held by the floorplan check
+       in CI.
    * - 2
      - A virus at -47 cannot reach 6,400 Gb/s, because 76 input bytes give 77
        output bytes.
@@ -41,7 +42,7 @@ First round
        segments take two cycles, about 4,100 Gb/s.
      - blocks a target
      - SLOTS is 3 or 4, whichever synthesizes nearer 38,000 cells.
-     - First synthesis at both values (runs/); virus run at the chosen value.
+     - First synthesis at both values (r01); virus run at SLOTS = 4.
    * - 4
      - The latency count missed removals that span words and waits behind
        growth (a 100-byte packet at -48 from byte 62 with idle cycles reached
@@ -51,7 +52,10 @@ First round
      - Latency counts from the first kept byte, only while both readys are
        high; every front stall lowers ing_ready.
      - Bench run test=directed; every run prints latency_cycles; goal
-       bench_max_latency_cycles of at most 11.
+       bench_max_latency_cycles of at most 11 (longest seen: 10). The
+       ingress staging still keeps ing_ready high while it is empty and
+       the tile's in_ready is low, so a packet behind a growing word can
+       count with up to 11 cycles (open).
    * - 5
      - A configuration write took effect by cycle rather than by stream
        order, so one egress stall changed whether packet A was grown.
@@ -82,25 +86,28 @@ First round
      - breaks function
      - The reset opens every clock gate.
      - Bench run test=reset (reset with egress stalled, access in the first
-       cycle after release); gate-level runs from random and all-ones states.
+       cycle after release); gate-level runs from random and all-ones states
+       not run yet.
    * - 9
      - The fill stage could not know the removal carried into the next word
        without adding it to its own loop (about 120 to 200 ps at SS).
      - costs margin
      - The decoder computes the carried removal as its own recurrence.
-     - Placed timing of the decoder and fill loops at SS (runs/).
+     - Placed timing at SS (r02): the worst tile path, decoder sums into the
+       fill stage's limit, meets with 21 ps.
    * - 10
      - A 10 um south band is 82% full with staging registers alone.
      - costs margin
      - Bands are sized from the top's measured cell area at the tiles'
        utilization.
-     - First top placement: band utilization in runs/.
+     - First top placement (r02): bands of 15.7 and 14.9 um, each 62%
+       filled.
    * - 11
      - The per-stage budget was stated as 530 ps; with an LVT scan flop's
        clock-to-output of about 84 ps it is about 480 ps.
      - costs margin
      - Figure corrected in the plan.
-     - Placed timing at SS.
+     - Placed timing at SS (r02).
    * - 12
      - The sign-off cell figures are twice the plan (76,000 and 60,000), so
        the size check allows 114,000 cells in a tile, more than sign-off fits
@@ -108,7 +115,7 @@ First round
      - costs margin
      - None. The figure is a ceiling; the real size is set by SLOTS at the
        first synthesis.
-     - First synthesis cell count in runs/.
+     - First synthesis (r01): 38,717 cells in the tile.
 
 Second round
 ------------
@@ -131,7 +138,8 @@ Second round
      - breaks function
      - The extractor sends the segments ahead of a held configuration packet
        at once, and holds only that packet and what follows it.
-     - Bench run test=config (both cases).
+     - Bench run test=config (both cases); test=limits covers a
+       configuration packet that cuts an open packet.
    * - 14
      - A 6-bit fill cannot hold a full residue word. With the virus started
        by an IPv6 packet the fill reaches 60 before a 68-byte word, and 64

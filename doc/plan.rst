@@ -212,37 +212,44 @@ at the north edge to S6 at the south edge.
 Sizes
 ~~~~~
 
-The tile outline is set from the measured cell area at 62% utilization, with
-the 5:1 strip's proportions. The bands are sized from the top's measured cell
-area at the same utilization. The plan's starting estimates are:
+The tile outline is set from the measured cell area at 62% utilization, and
+its proportions are chosen so that the whole block comes out as a 5:1 strip.
+The bands are sized from the top's own cells, each assigned to the band of
+the registers it connects to, at the same utilization. The plan's estimates
+and the first placement (run r02) compare as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
-     - Derivation
-   * - Tile cell area, with scan
+     - Placed (r02)
+   * - Tile cell area with scan flops
      - 6,700 um2
-     - about 12,000 flops and the shifters
+     - 6,534 um2 at the start of placement
+   * - Tile core
+     - 84 x 128 um
+     - 86.8 x 121.5 um (62.0%)
    * - Tile outline
      - 84 x 128 um
-     - 6,700 / 0.62 = 10,800 um2
+     - 88.9 x 123.7 um
    * - Channels between tiles
-     - 8 um
-     - the limit is 12 um
+     - 8 um (limit 12 um)
+     - 8.02 um
    * - North band
      - 12 um
-     - ingress staging, extractors and the clock trunk
+     - 15.7 um, 62% filled
    * - South band
      - 14 um
-     - egress staging and responders
+     - 14.9 um, 62% filled
    * - Die
      - about 765 x 153 um
-     - 8 x 84 + 7 x 8 + margins; 128 + 12 + 14 + margins
+     - 769.6 x 154.2 um (4.99:1)
 
-Runs under runs/ record the measured figures, and the floorplan scripts
-derive the outline from the synthesized netlist.
+The die is the row of tiles and channels (8 x 88.9 + 7 x 8.0 um, plus the
+margins) by the tile height and both bands. The north band is the larger,
+since it holds each port's ingress word register, skid entry and extractor,
+and the clock trunk.
 
 Bit-plane columns
 ~~~~~~~~~~~~~~~~~

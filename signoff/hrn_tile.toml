@@ -82,3 +82,13 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_data"]
+reason = "the request's reserved bytes 5 to 15 and bits 7 to 1 of its enable byte are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["in_seg_sop"]
+reason = "in a well-formed word every segment after the first starts a packet, so only in_seg_sop[0] carries information"

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run of the flow or of sign-off that decided something. Slack
+is in ps at the slow corner (hold at the fast corner where it was timed),
+with 5% derates and the specification's uncertainty. Area is standard-cell
+area without fill. A dash means the run did not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - r01
+     - 150ee66
+     - tile
+     - synthesis, SLOTS 3 and 4
+     - est. -86 / -95
+     - -
+     - -
+     - -
+     - -
+     - 5,024 / 5,834
+   * - r02
+     - 150ee66
+     - tile
+     - placement
+     - +21.2
+     - 0
+     - +1.9
+     - 0
+     - -
+     - 6,964
+   * - r02
+     - 150ee66
+     - top
+     - placement
+     - +21.3
+     - 0
+     - +1.7
+     - 0
+     - -
+     - 102,549 (tiles included)
+
+Records
+-------
+
+- r01-sizing.rst: first synthesis, the number of slots and the top's size.
+- r02-placement.rst: both levels placed at full size.
+- r03-bench-findings.rst: faults the bench found in the first RTL.
+- r04-early-checks.rst: early sign-off checks of the placed levels.
+- r05-own-checks.rst: the project's own checks on bad inputs.
