@@ -55,7 +55,8 @@
       "+test=config",
       "+test=reset",
       "+test=limits",
-      "+test=directed"
+      "+test=directed",
+      "+test=packing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,8 @@
       "+test=config",
       "+test=reset",
       "+test=limits",
-      "+test=directed"
+      "+test=directed",
+      "+test=packing"
     ],
     "instance": "dut.u_tile0"
   },

@@ -50,6 +50,8 @@ step early_top signoff_step signoff/hrn_top.toml build/ci/early-top --early buil
 step floorplan_tile make check-floorplan-tile
 step floorplan_top make check-floorplan-top
 
+step lane_toggle make check-lane-toggle
+
 step equivalence_tile make equivalence-tile
 step equivalence_top make equivalence-top
 

@@ -9,6 +9,8 @@ package hrn_model_pkg;
   localparam int CODE_CONFIG = -64;
   localparam int DELTA_LIMIT = 48;
   localparam int LATENCY_LIMIT = 11;
+  localparam int LATENCY_PLAIN = 9;
+  localparam int DRAIN_CYCLES = 32;
   localparam longint unsigned COUNT_MAX = 64'h0000_FFFF_FFFF_FFFF;
 
   // counter indices
@@ -286,6 +288,7 @@ package hrn_model_pkg;
     int number;
     int delta;
     byte unsigned bytes[$];
+    longint edges[$];
     bit closed;
     bit ended;
     longint first_kept_edge;
@@ -320,6 +323,9 @@ package hrn_model_pkg;
     int packets_kept;
     int requests_made;
 
+    // egress bytes that each accepted ingress word gives, by its edge
+    int bytes_from[longint];
+
     function new(int port);
       this.port = port;
       reset();
@@ -333,6 +339,7 @@ package hrn_model_pkg;
         counter[i] = 0;
       expected.delete();
       responses.delete();
+      bytes_from.delete();
       data_open = 0;
       config_open = 0;
       current = null;
@@ -359,6 +366,11 @@ package hrn_model_pkg;
         expected.push_back(current);
       end
       current.bytes.push_back(value);
+      current.edges.push_back(at_edge);
+      if (bytes_from.exists(at_edge))
+        bytes_from[at_edge]++;
+      else
+        bytes_from[at_edge] = 1;
       bump(CNT_BYTES_OUT);
     endfunction
 
@@ -503,6 +515,17 @@ package hrn_model_pkg;
 
     bit verbose;
 
+    // Without stalls, a short word left alone must be a residue that the next cycle did not complete:
+    // a word of one ingress word's bytes may not leave while the next ingress word has bytes to add.
+    bit check_partial;
+    int partial_words;
+
+    // 9 where nothing can stall, else the limit
+    int latency_bound;
+
+    // edge of the last egress data word, for a response behind a cut packet
+    longint data_edge;
+
     // response bound, in cycles with egr_ready high
     int response_wait;
     int response_wait_max;
@@ -517,12 +540,16 @@ package hrn_model_pkg;
       kept_seen = 0;
       responses_seen = 0;
       response_wait_max = 0;
+      check_partial = 0;
+      partial_words = 0;
+      latency_bound = LATENCY_LIMIT;
       reset(0);
     endfunction
 
     function void reset(longint at_edge);
       open_packet = null;
       position = 0;
+      data_edge = at_edge;
       stall_free = 1;
       reset_edge = at_edge;
       stall_last = 0;
@@ -581,10 +608,16 @@ package hrn_model_pkg;
       longint stall_value;
       if (w.seg_valid != 4'b0001 || seg_first(w, 0) != 0 || seg_last(w, 0) != BYTES - 1 || !w.seg_eop[0])
         fail($sformatf("%s response is not one whole word of its own", where(at_edge)));
-      // after a packet cut by a start, the stream counts as between packets
+      // after a packet cut by a start, the stream counts as between packets once the tile has been idle
       if (open_packet != null) begin
         if (!(open_packet.closed && !open_packet.ended && position == open_packet.bytes.size()))
           fail($sformatf("%s response inside open data packet %0d", where(at_edge), open_packet.number));
+        else if (at_edge - data_edge < DRAIN_CYCLES)
+          fail($sformatf("%s response %0d cycles after the last word of cut packet %0d", where(at_edge),
+                         at_edge - data_edge, open_packet.number));
+        else if (verbose)
+          $display("%s response %0d cycles after the last word of cut packet %0d", where(at_edge), at_edge - data_edge,
+                   open_packet.number);
         open_packet = null;
       end
       responses_seen++;
@@ -637,6 +670,11 @@ package hrn_model_pkg;
     // one egress transfer; presented is the at_edge at which this word was first offered
     function void check_word(hrn_word_t w, longint at_edge, longint presented, longint last_blocked);
       int n;
+      int used;
+      longint source;
+      bit one_source;
+      source = -1;
+      one_source = 1;
       check_rules(w, at_edge);
       n = valid_run(w);
       for (int k = 0; k < n; k++)
@@ -644,6 +682,8 @@ package hrn_model_pkg;
           check_response(w, at_edge);
           return;
         end
+      if (n > 0)
+        data_edge = at_edge;
       for (int k = 0; k < n; k++) begin
         if (w.seg_sop[k]) begin
           if (open_packet != null) begin
@@ -668,8 +708,10 @@ package hrn_model_pkg;
             counted++;
             if (latency > latency_max)
               latency_max = latency;
-            if (latency > LATENCY_LIMIT)
+            if (latency > latency_bound)
               fail($sformatf("%s packet %0d latency %0d cycles", where(at_edge), open_packet.number, latency));
+            else if (verbose && latency > LATENCY_PLAIN)
+              $display("%s packet %0d latency %0d cycles", where(at_edge), open_packet.number, latency);
           end
         end else if (open_packet == null) begin
           fail($sformatf("%s continuation segment without an open packet", where(at_edge)));
@@ -685,6 +727,10 @@ package hrn_model_pkg;
             fail($sformatf("%s packet %0d byte %0d is %02h, expected %02h", where(at_edge), open_packet.number,
                            position, word_byte(w, j), open_packet.bytes[position]));
           end
+          if (source < 0)
+            source = open_packet.edges[position];
+          else if (open_packet.edges[position] != source)
+            one_source = 0;
           position++;
         end
         if (w.seg_eop[k]) begin
@@ -693,6 +739,14 @@ package hrn_model_pkg;
                            position, open_packet.bytes.size(), open_packet.ended ? "" : " and no end"));
           open_packet = null;
         end
+      end
+
+      used = n == 0 ? 0 : seg_last(w, n - 1) + 1;
+      if (check_partial && n > 0 && n < SEGS && used < BYTES && source >= 0) begin
+        partial_words++;
+        if (one_source && model.bytes_from.exists(source + 1))
+          fail($sformatf("%s word of %0d bytes from the ingress word of edge %0d alone, though the word of edge %0d adds %0d",
+                         where(at_edge), used, source, source + 1, model.bytes_from[source + 1]));
       end
     endfunction
 

@@ -768,7 +768,7 @@ module hrn_tb;
       while (stream[p].words < 60)
         add_packet(p, rng[p].range(150, 300), 0);
       add_request(p, 0, 40 + p);
-      while (stream[p].words < 420)
+      while (stream[p].words < 760)
         add_packet(p, rng[p].range(150, 300), 0);
       stream[p].flush();
     end
@@ -1092,6 +1092,462 @@ module hrn_tb;
     wait_drained();
   endtask
 
+  // packing: short packets that fill, jump and overflow the two-word window
+  function automatic int shrink_code(hrn_random r, int length);
+    int pick;
+    pick = r.range(0, 99);
+    if (pick < 30)
+      return 0;
+    if (pick < 42 && length <= DELTA_LIMIT)
+      return -r.range(length, DELTA_LIMIT);
+    return -r.range(1, length - 1 < DELTA_LIMIT ? length - 1 : DELTA_LIMIT);
+  endfunction
+
+  function automatic int grow_code(hrn_random r, int length);
+    int pick;
+    pick = r.range(0, 99);
+    if (pick < 45)
+      return r.range(1, DELTA_LIMIT);
+    if (pick < 60)
+      return 0;
+    return shrink_code(r, length);
+  endfunction
+
+  // One ingress word whose packets leave the given numbers of bytes, where a size of 0 is a packet
+  // removed whole. It returns 0 when the sizes need more than one word of ingress bytes.
+  function automatic bit sized_word(int p, int sizes[$]);
+    hrn_random r;
+    int length[$];
+    int spare;
+    byte unsigned bytes[$];
+    r = rng[p];
+    spare = BYTES;
+    foreach (sizes[k]) begin
+      length.push_back(sizes[k] > DELTA_LIMIT ? sizes[k] - DELTA_LIMIT : 1);
+      spare -= length[k];
+    end
+    if (spare < 0 || sizes.size() > SEGS)
+      return 0;
+    foreach (sizes[k]) begin
+      int most;
+      int more;
+      most = (sizes[k] == 0 ? DELTA_LIMIT : sizes[k] + DELTA_LIMIT) - length[k];
+      more = r.chance(40) ? 0 : r.range(0, most < spare ? most : spare);
+      length[k] += more;
+      spare -= more;
+    end
+    stream[p].flush();
+    stream[p].set_segs(SEGS, SEGS);
+    foreach (sizes[k]) begin
+      random_bytes(r, length[k], bytes);
+      stream[p].packet(bytes, sizes[k] == 0 ? -r.range(length[k], DELTA_LIMIT) : sizes[k] - length[k]);
+    end
+    stream[p].flush();
+    return 1;
+  endfunction
+
+  // n bytes split over up to three packets, at delta 0 and below
+  function automatic void short_word(int p, int n);
+    hrn_random r;
+    int sizes[$];
+    int pieces;
+    int left;
+    int spare;
+    byte unsigned bytes[$];
+    r = rng[p];
+    pieces = r.range(1, n < 3 ? n : 3);
+    left = n;
+    for (int k = 0; k < pieces; k++) begin
+      sizes.push_back(k == pieces - 1 ? left : r.range(1, left - (pieces - 1 - k)));
+      left -= sizes[k];
+    end
+    spare = BYTES - n;
+    stream[p].flush();
+    stream[p].set_segs(SEGS, SEGS);
+    foreach (sizes[k]) begin
+      int removal;
+      removal = r.chance(40) ? 0 : r.range(0, spare < DELTA_LIMIT ? spare : DELTA_LIMIT);
+      spare -= removal;
+      random_bytes(r, sizes[k] + removal, bytes);
+      stream[p].packet(bytes, -removal);
+    end
+    stream[p].flush();
+  endfunction
+
+  // short packets at delta 0 and below in words of up to three segments, so the front never stalls
+  task automatic packing_flow(int words);
+    int counted_before[P];
+    int kept_before[P];
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      counted_before[p] = monitor[p].counted;
+      kept_before[p] = monitor[p].kept_seen;
+      monitor[p].check_partial = 1;
+      monitor[p].latency_bound = LATENCY_PLAIN;
+      stream[p].set_segs(1, 3);
+      stream[p].words = 0;
+      while (stream[p].words < words) begin
+        int length;
+        if (r.chance(5))
+          stream[p].gap(1);
+        length = r.chance(80) ? r.range(1, 30) : r.range(31, 120);
+        add_packet(p, length, shrink_code(r, length));
+        if (r.chance(8))
+          stream[p].flush();
+      end
+
+      // after an empty residue: n bytes, the rest of that word, then more
+      for (int n = 1; n < BYTES; n++) begin
+        stream[p].gap(1);
+        short_word(p, n);
+        short_word(p, BYTES - n);
+        short_word(p, r.range(1, BYTES - 1));
+        stream[p].set_segs(1, 3);
+        add_packet(p, r.range(1, 100), -r.range(0, 1));
+      end
+      stream[p].flush();
+    end
+    watch_ready = 1;
+    wait_drained();
+    watch_ready = 0;
+    for (int p = 0; p < P; p++) begin
+      monitor[p].check_partial = 0;
+      monitor[p].latency_bound = LATENCY_LIMIT;
+      fail_if_not(ready_low[p] == 0, $sformatf("port %0d: ing_ready low in %0d cycles without growth", p, ready_low[p]));
+      fail_if_not(monitor[p].counted - counted_before[p] == monitor[p].kept_seen - kept_before[p],
+                  $sformatf("port %0d: %0d of %0d packets without growth counted for latency", p,
+                            monitor[p].counted - counted_before[p], monitor[p].kept_seen - kept_before[p]));
+      $display("port %0d: %0d short words checked", p, monitor[p].partial_words);
+    end
+  endtask
+
+  // Random short packets with growth. With at most three segments a word a front stall only comes from a
+  // segment that does not fit the window, and the word after such a stall is full, so the short-word
+  // rule holds here too.
+  task automatic packing_growth(int words, int segs);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      monitor[p].check_partial = segs < SEGS;
+      stream[p].set_segs(segs - 1, segs);
+      stream[p].words = 0;
+      while (stream[p].words < words) begin
+        int length;
+        if (r.chance(4))
+          stream[p].gap(1);
+        length = r.chance(85) ? r.range(1, 24) : r.range(25, 150);
+        add_packet(p, length, grow_code(r, length));
+        if (r.chance(6))
+          stream[p].flush();
+      end
+      stream[p].flush();
+    end
+    wait_drained();
+    for (int p = 0; p < P; p++)
+      monitor[p].check_partial = 0;
+  endtask
+
+  // a packet of the given egress size, 0 for one removed whole
+  function automatic void plan_size(hrn_random r, int size, ref int length[$], ref int code[$]);
+    if (size == 0) begin
+      length.push_back(r.range(1, 10));
+      code.push_back(-DELTA_LIMIT);
+    end else begin
+      length.push_back(size > DELTA_LIMIT ? size - DELTA_LIMIT : r.range(1, size));
+      code.push_back(size - length[$]);
+    end
+  endfunction
+
+  // A residue of one to four segments, then a word whose segment that would be the fifth of the output
+  // word moves to the next one. From that segment on, the sizes reach a bound at a chosen segment: 64 or
+  // 65 bytes with its bytes or with its gap alone, or a random one.
+  task automatic packing_windows(int count);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      for (int i = 0; i < count; i++) begin
+        int held[$];
+        int length[$];
+        int code[$];
+        int residue;
+        int target;
+        int pivot;
+        int bound;
+        int kind;
+        int sum;
+        int spare;
+        bit built;
+        byte unsigned bytes[$];
+
+        // the held residue
+        stream[p].gap(r.range(2, 3));
+        held.delete();
+        residue = 0;
+        repeat (r.range(1, SEGS)) begin
+          held.push_back(r.range(1, 14));
+          residue += held[$];
+        end
+        void'(sized_word(p, held));
+
+        // the word after it
+        built = 0;
+        repeat (20) begin
+          if (!built) begin
+            length.delete();
+            code.delete();
+            target = SEGS - held.size();
+            sum = residue;
+            for (int k = 0; k < target; k++) begin
+              plan_size(r, r.range(1, 63 - sum < 12 ? 63 - sum : 12), length, code);
+              sum += length[k] + code[k];
+            end
+            pivot = r.range(target, SEGS - 1);
+            kind = r.range(0, 5);
+            bound = kind >= 4 ? r.range(40, 2 * BYTES) : BYTES + kind % 2;
+            built = sum < BYTES;
+            sum = 0;
+            for (int k = target; k < SEGS && built; k++) begin
+              if (k < pivot) begin
+                plan_size(r, r.range(1, 20), length, code);
+                sum += length[k] + code[k];
+              end else if (k == pivot && kind / 2 == 1) begin
+                built = bound - sum >= 1 && bound - sum <= DELTA_LIMIT;
+                length.push_back(r.range(1, 10));
+                code.push_back(bound - sum);
+              end else if (k == pivot) begin
+                built = bound - sum >= 1;
+                plan_size(r, bound - sum, length, code);
+              end else
+                plan_size(r, r.range(0, 30), length, code);
+            end
+            spare = BYTES;
+            foreach (length[k])
+              spare -= length[k];
+            built = built && spare >= 0;
+          end
+        end
+        if (built) begin
+          stream[p].flush();
+          stream[p].set_segs(SEGS, SEGS);
+          foreach (length[k]) begin
+            random_bytes(r, length[k], bytes);
+            stream[p].packet(bytes, code[k]);
+          end
+          stream[p].flush();
+        end
+
+        // then an idle cycle, or a word right behind
+        if (r.chance(30))
+          stream[p].gap(1);
+        stream[p].set_segs(1, SEGS);
+        repeat (r.range(1, 4)) begin
+          int size;
+          size = r.range(1, 40);
+          add_packet(p, size, grow_code(r, size));
+        end
+        stream[p].flush();
+      end
+    end
+    wait_drained();
+  endtask
+
+  // A word whose growth takes several cycles, behind a residue and ahead of idle cycles. ing_ready stays
+  // high, so its packets count for latency.
+  task automatic packing_bursts(int count);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      for (int i = 0; i < count; i++) begin
+        int held[$];
+        int residue;
+        byte unsigned bytes[$];
+        stream[p].gap(3);
+        held.delete();
+        residue = 0;
+        repeat (r.range(1, SEGS)) begin
+          held.push_back(r.range(1, 15));
+          residue += held[$];
+        end
+        void'(sized_word(p, held));
+        stream[p].set_segs(SEGS, SEGS);
+        repeat (SEGS) begin
+          random_bytes(r, r.range(1, 16), bytes);
+          stream[p].packet(bytes, r.range(24, DELTA_LIMIT));
+        end
+        stream[p].gap(16);
+      end
+    end
+    wait_drained();
+  endtask
+
+  // configuration packets shorter than 16 bytes, then a continuation of the missing length, with a data
+  // packet open and without: no request may come of them
+  task automatic packing_pieces();
+    int lengths[$] = '{1, 4, 8, 12, 15};
+    for (int p = 0; p < P; p++) begin
+      byte unsigned bytes[$];
+      stream[p].flush();
+      stream[p].set_segs(SEGS, SEGS);
+      foreach (lengths[i]) begin
+        random_bytes(rng[p], lengths[i], bytes);
+        stream[p].config_packet(bytes);
+        random_bytes(rng[p], 20, bytes);
+        stream[p].packet(bytes, 0, 1, 0);
+        random_bytes(rng[p], CFG_BYTES - lengths[i], bytes);
+        stream[p].packet(bytes, 0, 0, 1);
+        add_packet(p, 10, 0);
+        stream[p].flush();
+        random_bytes(rng[p], lengths[i], bytes);
+        stream[p].config_packet(bytes);
+        stream[p].flush();
+        random_bytes(rng[p], CFG_BYTES - lengths[i], bytes);
+        stream[p].packet(bytes, 0, 0, 1);
+        add_packet(p, 10, 0);
+        stream[p].flush();
+      end
+      add_request(p, 0, 140);
+      stream[p].flush();
+    end
+    wait_drained();
+  endtask
+
+  // every code at every slot with wide limits, then writes in the word of the packets they govern
+  task automatic packing_codes();
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      int codes[$];
+      r = rng[p];
+      stream[p].flush();
+      stream[p].set_segs(SEGS, SEGS);
+      for (int code = -63; code <= 63; code++)
+        codes.push_back(code);
+      for (int pass = 0; pass < SEGS; pass++) begin
+        case (pass)
+          0: add_request(p, 1, 60, 1, -128, 127);
+          1: add_request(p, 1, 61, 1, -64, 63);
+          2: add_request(p, 1, 62, 1, -100, 100);
+          default: add_request(p, 1, 63, 1, -60, 55);
+        endcase
+        stream[p].flush();
+        repeat (pass)
+          add_packet(p, r.range(1, 16), 0);
+        foreach (codes[j])
+          add_packet(p, r.range(1, 16), codes[j]);
+        stream[p].flush();
+        add_request(p, 0, 64 + pass);
+        stream[p].flush();
+      end
+
+      // a write, then packets at and next to its limits in the same word and the next
+      for (int i = 0; i < 48; i++) begin
+        int low;
+        int high;
+        int place;
+        int near[$];
+        low = r.range(-70, 50);
+        high = r.chance(10) ? r.range(low - 3, low) : r.range(low, 70);
+        near.delete();
+        for (int d = -4; d <= 1; d++) begin
+          near.push_back(low + d);
+          near.push_back(high - d);
+        end
+        place = r.range(0, SEGS - 1);
+        stream[p].flush();
+        for (int k = 0; k < SEGS; k++) begin
+          if (k == place)
+            add_request(p, 1, 70 + i, r.chance(90), low, high);
+          else begin
+            int code;
+            code = near[r.range(0, near.size() - 1)];
+            if (code < -63 || code > 63)
+              code = r.chance(50) ? low : high;
+            if (code < -63 || code > 63)
+              code = 0;
+            add_packet(p, r.range(1, 16), code);
+          end
+        end
+        stream[p].flush();
+        repeat (4) begin
+          int code;
+          code = near[r.range(0, near.size() - 1)];
+          if (code < -63 || code > 63)
+            code = r.range(-48, 48);
+          add_packet(p, r.range(1, 16), code);
+        end
+        stream[p].flush();
+      end
+      add_request(p, 0, 120);
+      add_request(p, 1, 121, 1, -48, 48);
+      stream[p].flush();
+    end
+    wait_drained();
+  endtask
+
+  // a read behind growth that keeps the egress busy, so the response needs the gap request
+  task automatic packing_busy(int words);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      stream[p].set_segs(3, 4);
+      stream[p].words = 0;
+      add_request(p, 0, 130);
+      while (stream[p].words < words) begin
+        int length;
+        length = r.range(1, 40);
+        add_packet(p, length, r.range(0, DELTA_LIMIT));
+      end
+      stream[p].flush();
+    end
+    wait_drained();
+  endtask
+
+  // Reads at intervals inside traffic that keeps the egress busy, so that each response needs the gap
+  // request and the word in flight when it closes has every shape: one to four segments, packet ends
+  // inside the word and at its end. Every other read sits in packets of one or two whole words.
+  task automatic packing_gaps(int reads, int words);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      stream[p].set_segs(1, SEGS);
+      for (int i = 0; i < reads; i++) begin
+        add_request(p, 0, 150 + i);
+        stream[p].words = 0;
+        while (stream[p].words < words) begin
+          int length;
+          if (i % 2 == 0)
+            length = r.chance(80) ? BYTES : 2 * BYTES;
+          else
+            length = r.chance(50) ? r.range(1, 40) : r.range(41, 200);
+          add_packet(p, length, (i % 2 == 0 || r.chance(70)) ? 0 : r.range(1, 8));
+        end
+      end
+      stream[p].flush();
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_packing();
+    preamble();
+    $display("edge %0d: flow without growth", edges);
+    packing_flow(300);
+    $display("edge %0d: windows", edges);
+    packing_windows(160);
+    $display("edge %0d: bursts", edges);
+    packing_bursts(30);
+    $display("edge %0d: growth", edges);
+    packing_growth(200, 3);
+    packing_growth(200, SEGS);
+    $display("edge %0d: codes", edges);
+    packing_codes();
+    $display("edge %0d: short configuration packets", edges);
+    packing_pieces();
+    $display("edge %0d: read behind growth", edges);
+    packing_busy(350);
+    $display("edge %0d: reads behind busy egress", edges);
+    packing_gaps(6, 300);
+  endtask
+
   // verdict
   function automatic void finish_run();
     int latency;
@@ -1139,6 +1595,8 @@ module hrn_tb;
       monitor[p].verbose = $test$plusargs("verbose");
       for (int j = 0; j < 16; j++)
         virus_pattern[p][32*j +: 32] = rng[p].next();
+      // every byte alike, so that a word inverts bit for bit under any rotation and every shifter lane toggles
+      virus_pattern[p] = {64{virus_pattern[p][7:0]}};
       driven[p] = '0;
       last_blocked[p] = 0;
       presented[p] = 0;
@@ -1171,6 +1629,7 @@ module hrn_tb;
       "reset": test_reset();
       "limits": test_limits();
       "directed": test_directed();
+      "packing": test_packing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

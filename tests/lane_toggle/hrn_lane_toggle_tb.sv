@@ -128,7 +128,7 @@ module hrn_lane_toggle_tb;
     repeat (4 + 84) void'(draw(state));
     for (int j = 0; j < 16; j++)
       value[32*j +: 32] = draw(state);
-    return value;
+    return {64{value[7:0]}};
   endfunction
 
   // 28-byte IPv4 at +48 and 48-byte IPv6 at -48, back to back, at most SEGS segments a word
