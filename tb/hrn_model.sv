@@ -515,10 +515,12 @@ package hrn_model_pkg;
 
     bit verbose;
 
-    // Without stalls, a short word left alone must be a residue that the next cycle did not complete:
-    // a word of one ingress word's bytes may not leave while the next ingress word has bytes to add.
+    // A short word left alone must be a residue that the next cycle did not complete, so a word of one
+    // ingress word's bytes may not leave while the next ingress word has bytes to add. That holds only
+    // while the port held neither word, since a held word reaches the tile a cycle late.
     bit check_partial;
     int partial_words;
+    bit held_at[longint];
 
     // 9 where nothing can stall, else the limit
     int latency_bound;
@@ -667,6 +669,13 @@ package hrn_model_pkg;
       stall_last = stall_value;
     endfunction
 
+    function bit held_near(longint from_edge);
+      for (longint e = from_edge; e <= from_edge + 3; e++)
+        if (held_at.exists(e))
+          return 1;
+      return 0;
+    endfunction
+
     // one egress transfer; presented is the at_edge at which this word was first offered
     function void check_word(hrn_word_t w, longint at_edge, longint presented, longint last_blocked);
       int n;
@@ -742,7 +751,7 @@ package hrn_model_pkg;
       end
 
       used = n == 0 ? 0 : seg_last(w, n - 1) + 1;
-      if (check_partial && n > 0 && n < SEGS && used < BYTES && source >= 0) begin
+      if (check_partial && n > 0 && n < SEGS && used < BYTES && source >= 0 && !held_near(source)) begin
         partial_words++;
         if (one_source && model.bytes_from.exists(source + 1))
           fail($sformatf("%s word of %0d bytes from the ingress word of edge %0d alone, though the word of edge %0d adds %0d",

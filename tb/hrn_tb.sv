@@ -275,8 +275,11 @@ module hrn_tb;
       if (reset_rise > 0 && e == reset_rise + 4 && !ing_ready[p])
         fail($sformatf("port %0d edge %0d: ing_ready not high at the fourth edge after release", p, e));
 
-      if (!ing_ready[p] || !egr_ready[p])
+      if (!ing_ready[p] || !egr_ready[p]) begin
         last_blocked[p] = e;
+        if (monitor[p].check_partial)
+          monitor[p].held_at[e] = 1;
+      end
       if (reset_rise > 0 && e >= reset_rise + 4 && !egr_ready[p])
         monitor[p].stall_free = 0;
       if (watch_ready && !ing_ready[p] && e >= reset_rise + 4) begin
@@ -1244,8 +1247,58 @@ module hrn_tb;
       stream[p].flush();
     end
     wait_drained();
-    for (int p = 0; p < P; p++)
+    for (int p = 0; p < P; p++) begin
+      if (monitor[p].check_partial)
+        $display("port %0d: %0d short words checked", p, monitor[p].partial_words);
       monitor[p].check_partial = 0;
+    end
+  endtask
+
+  // A held residue, then a word whose last segment fits the window only with its gap, which must go out
+  // first and complete the residue's word. The short-word rule applies.
+  task automatic packing_gap_first(int count);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      monitor[p].check_partial = 1;
+      for (int i = 0; i < count; i++) begin
+        int residue;
+        int ahead;
+        int data;
+        int gap_bytes;
+        byte unsigned bytes[$];
+        stream[p].gap(2);
+        residue = r.range(17, BYTES - 1);
+        short_word(p, residue);
+        stream[p].set_segs(SEGS, SEGS);
+        ahead = 0;
+        repeat (r.range(0, 2)) begin
+          int size;
+          size = r.range(1, 6);
+          add_packet(p, size, 0);
+          ahead += size;
+        end
+        data = r.range(2 * BYTES + 1 - residue - ahead - DELTA_LIMIT, BYTES - ahead);
+        if (data < 1)
+          data = 1;
+        gap_bytes = r.range(2 * BYTES + 1 - residue - ahead - data, 2 * BYTES - residue - ahead);
+        if (gap_bytes > DELTA_LIMIT)
+          gap_bytes = DELTA_LIMIT;
+        if (gap_bytes < 1)
+          gap_bytes = 1;
+        random_bytes(r, data, bytes);
+        stream[p].packet(bytes, gap_bytes);
+        stream[p].flush();
+        stream[p].set_segs(1, 3);
+        add_packet(p, r.range(1, 60), 0);
+        stream[p].flush();
+      end
+    end
+    wait_drained();
+    for (int p = 0; p < P; p++) begin
+      $display("port %0d: %0d short words checked", p, monitor[p].partial_words);
+      monitor[p].check_partial = 0;
+    end
   endtask
 
   // a packet of the given egress size, 0 for one removed whole
@@ -1535,6 +1588,8 @@ module hrn_tb;
     packing_windows(160);
     $display("edge %0d: bursts", edges);
     packing_bursts(30);
+    $display("edge %0d: gap first", edges);
+    packing_gap_first(40);
     $display("edge %0d: growth", edges);
     packing_growth(200, 3);
     packing_growth(200, SEGS);
