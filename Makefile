@@ -147,5 +147,5 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/placed.odb flow/common/picture.tcl
 	DEF=$(TOP_DIR)/placed.def IMAGE=$@ TOP_LAYER=M7 MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	taskset -c $(CPUS) openroad -no_init -gui flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 include checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tests/lane_toggle/lane_toggle.mk
