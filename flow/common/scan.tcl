@@ -123,7 +123,7 @@ proc build_buffer_tree {port_name buffer fanouts} {
         foreach cluster [cluster_sinks $sinks $fanout] {
             set name "${port_name}_tree_${level}_$index"
             set inst [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             set xs [lmap sink $cluster { lindex [centre [lindex $sink 0]] 0 }]
             set ys [lmap sink $cluster { lindex [centre [lindex $sink 0]] 1 }]
             $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 read_libraries
 load_stage placed
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -20,5 +21,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_clock_skew
-report_stage_timing cts
+report_port_registers clk
+report_hold_buffers
+report_stage_figures cts
 save_stage cts

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 read_libraries {slow fast} $tile_lefs $tile_views
 load_stage placed
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,10 +16,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+# hold is repaired on extracted wires only: the ingress inputs need 60 to 70 ps each against a
+# 450 ps tree, and estimates of the tree here and at global route padded them by 30 ps more
 detailed_placement
 check_placement
 estimate_parasitics -placement
 report_clock_skew
-report_stage_timing cts
+report_port_registers clk
+report_hold_buffers
+report_stage_figures cts
 save_stage cts

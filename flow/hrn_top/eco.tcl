@@ -1,7 +1,42 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 read_libraries {slow fast} $tile_lefs $tile_views
+set ::clock_tree_built 1
 load_stage routed
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
-# no change is made here yet; the stage copies the routed database
-puts "eco: no changes"
-save_stage eco
+remove_fillers
+
+# placement kept the scan enable tree whole but moved its sinks after it was built, so some leaf nets
+# run far; sign-off read their slew 35% above this extraction, so they are held to 70% of the limit.
+# Every other net is held for the repair, since that margin on all nets cost 47 ps of setup here.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match scan_en_tree_* [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+global_route -start_incremental
+repair_design -slew_margin 30
+foreach net $held { $net setDoNotTouch 0 }
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/final.drc.rpt
+
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
+global_connect
+check_placement
+check_wiring
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_figures final
+save_stage final
