@@ -49,6 +49,26 @@ area without fill. A dash means the run did not measure it.
      - 0
      - -
      - 102,549 (tiles included)
+   * - r06
+     - 81ffd60
+     - tile
+     - routed, ECO, GDS, whole sign-off
+     - +1.9 (sign-off +8.9)
+     - 0
+     - +3.1 (sign-off +1.4)
+     - 0
+     - 0
+     - 7,158
+   * - r06
+     - 81ffd60
+     - top
+     - routed, ECO, GDS
+     - +5.4 (sign-off -2.65)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - -
 
 Records
 -------
@@ -58,3 +78,4 @@ Records
 - r03-bench-findings.rst: faults the bench found in the first RTL.
 - r04-early-checks.rst: early sign-off checks of the placed levels.
 - r05-own-checks.rst: the project's own checks on bad inputs.
+- r06-routing.rst: both levels routed, and the tile's first whole sign-off.

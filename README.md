@@ -11,21 +11,24 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 
 ![Placed top: eight tiles in a row between the ingress band (north) and the egress band (south), with the M7 straps](doc/images/hrn_top_placed.png)
 
-The block is **not signed off**. Both levels are synthesized and placed at
-full size; the clock trees, routing, GDS and the whole sign-off runs are
-still to come (see Status).
+The block is **not signed off**. Both levels are synthesized, placed, routed
+and streamed at full size. The tile's first whole sign-off run fails on IR
+drop (and on bench checks since corrected); the top has had only a partial
+sign-off run (see Status).
 
 ## Targets and results
 
-Figures come from commit 150ee66 (the flow through placement, the bench
-and the checks of continuous integration). The runs are described in runs/.
+Placement figures come from commit 150ee66 (the flow through placement and
+the checks of continuous integration), routed and sign-off figures from
+commit 81ffd60, bench figures from commit 12ca6af. The runs are described in
+runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | placed WNS: tile +21.2 ps, top +21.3 ps (ideal clocks); not yet timed after the clock tree | r02 |
-| Hold at SS and FF | met, uncertainty 8 ps | not yet timed with a clock tree | |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | placed WNS: tile +21.2 ps, top +21.3 ps (ideal clocks); routed, sign-off: tile +8.9 ps, top -2.65 ps (two endpoints) | r02, r06 |
+| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +1.35 ps; top +1.87 ps (partial run) | r06 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s | bench test=virus |
-| Latency without backpressure | at most 11 cycles | 10 cycles (longest over all runs) | bench |
+| Latency without backpressure | at most 11 cycles | 11 cycles (longest over all runs, in test=packing; 8 in the virus run) | bench |
 | Tile utilization at the start of placement | 62% | 62.0% | r02 |
 | Channels between tiles | at most 12 um | 8.02 um | r02 |
 | Outline | 5:1 strip | 769.6 x 154.2 um (4.99:1) | r02 |
@@ -35,25 +38,33 @@ and the checks of continuous integration). The runs are described in runs/.
 | Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r01 |
 | Top's own logic | planned 30,000 cells | 74,431 cells | r01 |
 | SLVT share | at most 28% of cells | not yet measured by a script of the project | |
-| Hold buffers | under 7% of cell area | not yet measured | |
-| Clock skew | 60 ps in a tile, 120 ps across the block | not yet measured | |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | not yet measured | |
+| Hold buffers | under 7% of cell area | flow report: tile 1.80%, top 8.7% of its own cells (missed) | r06 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | flow report: tile registers within 21 ps; across the block not measured; no script of the project yet | r06 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | tile 0.656% on VSS at 1x (missed); top not yet run | r06 |
 
 ## Status
 
 Done: the specification (doc/interface.rst) with the plan and the review
-table (doc/), the reference model and the self-checking testbench (tb/), the
-RTL of both levels at SLOTS = 4 (rtl/), constraints for the func and shift
-modes (constraints/), synthesis, floorplan, power grid, scan insertion and
-placement at both levels (flow/), equivalence of each placed netlist with
-its RTL, and the floorplan and scan check.
+table (doc/), the reference model and the self-checking testbench (tb/),
+whose mutant scores pass at both levels, the RTL of both levels at SLOTS = 4
+(rtl/), constraints for the func and shift modes (constraints/), synthesis,
+floorplan, power grid, scan insertion, placement, clock trees, routing, ECO
+and GDS at both levels (flow/), equivalence of each placed netlist with its
+RTL, the floorplan and scan check, and the shifter lane toggle check under
+the virus (tests/lane_toggle/).
 
-Open: clock trees, routing, GDS and the hand-off views; the whole sign-off
-runs in both modes at both levels; coverage; power and IR drop from the
-virus run; the project's scripts for skew, SLVT share, hold-buffer area, IR
-at 1.25 times and flat timing; the scan shift simulation; the four-state
-reset simulation. The items that sign-off or the project's scripts judge and
-that are not met stand in signoff/pending with their figures.
+Open: the tile's IR drop (0.656% against 0.6%); the top's hold cells (8.7%
+of its own area against 7%), its setup miss of 2.65 ps and one slew miss; the
+whole sign-off run of the top and a repeat of the tile's with the corrected
+bench; the scan chain definitions as a hand-off file; RTL freeze; the
+project's scripts for skew, SLVT share, hold-buffer area, IR at 1.25 times
+and flat timing; the scan shift simulation; the four-state reset simulation.
+The ingress staging keeps ing_ready high while it is empty and the tile's
+in_ready is low, against the specification's rule, so a packet behind a
+growing word can count with a latency of up to 11 cycles (the limit); the fix
+also moves ing_ready's first rise after reset by one cycle. The items that
+sign-off or the project's scripts judge and that are not met stand in
+signoff/pending with their figures.
 
 ## Use
 
