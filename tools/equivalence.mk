@@ -1,4 +1,4 @@
-# equivalence of each level's placed netlist with its RTL, by eqcheck
+# equivalence of each level's final netlist with its RTL, by eqcheck
 EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 780
@@ -12,9 +12,10 @@ EQCHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 	$(foreach group,SIMPLE AO OA,$(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
 	$(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-# the placed databases that are compared; another can be named for a trial
-EQCHECK_DB_hrn_tile ?= $(TILE_DIR)/placed.odb
-EQCHECK_DB_hrn_top ?= $(TOP_DIR)/placed.odb
+# the databases that are compared: the last stage of the flow unless another is named
+EQUIVALENCE_STAGE ?= final
+EQCHECK_DB_hrn_tile ?= $(TILE_DIR)/$(EQUIVALENCE_STAGE).odb
+EQCHECK_DB_hrn_top ?= $(TOP_DIR)/$(EQUIVALENCE_STAGE).odb
 
 comma := ,
 space := $(subst ,, )
