@@ -74,33 +74,107 @@ rail at 1.25 times that power.
 Hand-off views
 --------------
 
+``make handoff`` writes each level's views into ``build/<level>/handoff/``
+from the final layout, and ``make scan-chains-tile scan-chains-top`` adds
+the chain files.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Level
-     - Built by
    * - GDS
-     - hrn_tile, hrn_top (the tile merged in)
-     - the flow's stream stage (not built yet)
+     - ``final.gds``
+     - hrn_tile, hrn_top (the tile's GDS merged in)
    * - LEF abstract
+     - ``hrn_tile.lef``
      - hrn_tile
-     - ``make abstract-tile``
    * - Liberty, slow, typical and fast
+     - ``hrn_tile_<corner>.lib``, one corner a session
      - hrn_tile
-     - ``make abstract-tile`` (one corner a session)
-   * - Netlist
+   * - Netlist, without and with supplies
+     - ``<level>.v``, ``<level>.pg.v``
      - both
-     - the flow (synthesized and placed netlists)
    * - SPEF
+     - ``<level>.spef``, from the layout's extraction rules
      - both
-     - sign-off's extraction (not run yet)
    * - SDC, func and shift
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - both
-     - constraints/
    * - Scan chain definitions
+     - ``<level>.scan_chains``
      - both
-     - not written yet; the chains are stitched by location at placement
 
-Scan flops of ASAP7 have an inverting output, so a chain inverts its data at
-every flop; the chain definitions will give each chain's length and polarity.
+Scan chains
+-----------
+
+Every register of both levels is a scan flop with an inverting output
+(``SDFHx*``, QN only), so a chain inverts its data at every flop. A tile has
+four chains (``scan_in[3:0]`` to ``scan_out[3:0]``, shifted on ``clk``) and
+the top 32 (``scan_in[31:0]`` to ``scan_out[31:0]``, shifted on ``scan_clk``
+with ``test_mode`` and ``scan_en`` high). Chain 4p+c of the top passes
+through chain c of ``u_tile<p>``.
+
+The chain file is plain text, one item a line, with fields separated by
+blanks. Lines starting with ``#`` are comments. Instance names are written
+as they stand in the netlist, without the backslash of an escaped name. The
+header describes the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``level NAME``
+     - module of the netlist (``hrn_tile`` or ``hrn_top``)
+   * - ``netlist FILE sha256 HASH``
+     - netlist the chains were traced in
+   * - ``tile_chains FILE sha256 HASH``
+     - top only, the tile's chain file that gave the segments
+   * - ``chains N``
+     - number of chains
+   * - ``flops N``
+     - flops on all chains, the tiles' flops included
+   * - ``own_flops N``
+     - top only, flops of the top itself
+   * - ``clock PIN``
+     - shift clock (``clk`` in the tile, ``scan_clk`` at the top)
+   * - ``enable scan_en high``
+     - scan enable, active high
+   * - ``mode test_mode high``
+     - top only, held high while shifting
+
+Each chain follows as a block from ``chain K`` to ``end``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``chain K``
+     - chain number
+   * - ``scan_in PORT``, ``scan_out PORT``
+     - ports of the chain
+   * - ``clock PIN``, ``enable scan_en high``
+     - as in the header
+   * - ``length L``
+     - flops between the ports
+   * - ``inversion I``
+     - 1 where a bit leaves at scan_out inverted
+   * - ``flop POSITION POLARITY NAME``
+     - scan flop, in shift order
+   * - ``segment POSITION POLARITY INSTANCE CHAIN LENGTH INVERSION``
+     - top only, chain CHAIN of tile INSTANCE
+
+Position 1 is the flop next to scan_in. A segment takes the positions from
+POSITION to POSITION + LENGTH - 1, and its flops are listed in the tile's
+chain file. POLARITY counts the inversions modulo 2 between scan_in and the
+element's scan input (every flop before it, and every inverter on the way).
+
+A bit driven on scan_in before shift clock n is held in the flop at position
+p from clock n + p - 1, as the bit XOR POLARITY (the QN pin shows its
+inverse), and appears at scan_out from clock n + L - 1 on, XOR the chain's
+inversion. For a flop inside a segment, the position within the tile is
+added to the segment's position minus one, and the two polarities are added
+modulo 2. No chain ends on the first stage of the reset synchronizer.
