@@ -35,9 +35,9 @@ eco-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 flow-route: gds-tile gds-top
 
-# the top's layout stages take the routed tile's views; placement alone takes the placed tile's
-ROUTE_GOALS := cts-top route-top eco-top gds-top flow-route
-TILE_VIEW_SOURCE ?= $(if $(filter $(ROUTE_GOALS),$(MAKECMDGOALS)),final,placed)
+# the top takes the routed tile's views; TILE_VIEW_SOURCE=placed gives an early top from the placed
+# tile, as flow-ci did before the tile first routed
+TILE_VIEW_SOURCE ?= final
 
 # a stage reruns only when the contents of its inputs change: each stamp holds their hashes and is
 # rewritten only when these differ, so its date moves with the contents alone; a stamp's note of
@@ -138,6 +138,21 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/common/str
 	> $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; exit 1; }
 	tail -1 $(TOP_DIR)/stream.log
 
+# hand-off views: netlists with and without supplies, parasitics, constraints by mode, GDS, and the
+# tile's abstract and timing views
+.PHONY: handoff-tile handoff-top handoff
+handoff-tile: $(TILE_DIR)/handoff/hrn_tile.v
+handoff-top: $(TOP_DIR)/handoff/hrn_top.v
+handoff: handoff-tile handoff-top
+
+$(TILE_DIR)/handoff/hrn_tile.v: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(TILE_VIEWS) flow/hrn_tile/handoff.tcl
+	$(call layout_recipe,hrn_tile,handoff,,FINAL_DB=$(TILE_DIR)/final.odb)
+	cp constraints/hrn_tile.func.sdc constraints/hrn_tile.shift.sdc $(TILE_DIR)/final.gds $(TILE_VIEWS) $(TILE_DIR)/handoff/
+
+$(TOP_DIR)/handoff/hrn_top.v: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds flow/hrn_top/handoff.tcl
+	$(call layout_recipe,hrn_top,handoff,,FINAL_DB=$(TOP_DIR)/final.odb)
+	cp constraints/hrn_top.func.sdc constraints/hrn_top.shift.sdc $(TOP_DIR)/final.gds $(TOP_DIR)/handoff/
+
 # congestion pictures of the placed levels, from their DEF, by the open OpenROAD build
 $(TILE_DIR)/congestion.png: $(TILE_DIR)/placed.odb flow/common/picture.tcl
 	DEF=$(TILE_DIR)/placed.def IMAGE=$@ TOP_LAYER=M6 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
@@ -149,3 +164,32 @@ $(TOP_DIR)/congestion.png: $(TOP_DIR)/placed.odb flow/common/picture.tcl
 include checks.mk
 include tools/equivalence.mk
 include tests/lane_toggle/lane_toggle.mk
+include tests/scan_shift/scan_shift.mk
+include scripts/own_checks.mk
+
+# the whole sign-off: both levels from a clean build to GDS and hand-off, the sign-off command on
+# each, then the project's own checks; every part runs, and the target fails if any part failed
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_CORES ?= 8
+IR_SIGNOFF_DIR = $(SIGNOFF_OUT)
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff-tile:
+	signoff run signoff/hrn_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hrn_tile --record
+
+signoff-top:
+	signoff run signoff/hrn_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hrn_top --record
+
+OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-reset-x-tile \
+	check-reset-x-top check-cells-tile check-cells-top check-ir-scaled ir-maps
+
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; exit $$status
+
+signoff:
+	$(MAKE) flow-route handoff
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
