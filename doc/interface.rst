@@ -347,7 +347,7 @@ that samples it high again.
    * - Port reset released
      - edge m+2
    * - ing_ready first high
-     - after edge m+3
+     - after edge m+4
    * - Tile reset released
      - edge m+3
 

@@ -53,6 +53,7 @@ module hrn_egress_stage
   logic [4:0]        drain_count;
   logic              drained;
   logic              tile_take;
+  logic              tile_word_valid;
   logic              arrival;
   logic              leave;
   logic              main_free;
@@ -138,15 +139,19 @@ module hrn_egress_stage
     .gated_clk   (skid_clk)
   );
 
+  // the tile leaves reset one edge after the port, so its out_valid is unknown at the port's last
+  // reset edge; the word register then takes the response word, whose markers are constant
+  assign tile_word_valid = out_valid & rst_n;
+
   always_ff @(posedge main_clk) begin
     if (skid_valid) begin
       main_word <= skid_word;
-    end else if (out_valid) begin
+    end else if (tile_word_valid) begin
       main_word <= tile_word;
     end else begin
       main_word <= response_word;
     end
-    main_response <= ~skid_valid & ~out_valid;
+    main_response <= ~skid_valid & ~tile_word_valid;
   end
 
   always_ff @(posedge skid_clk) begin

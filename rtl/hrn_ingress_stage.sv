@@ -23,7 +23,8 @@ module hrn_ingress_stage
   output logic [SEGS*POS_W-1:0]   word_seg_start,
   output logic [SEGS*POS_W-1:0]   word_seg_end,
   output logic [SEGS*DELTA_W-1:0] word_seg_delta,
-  input  logic                    word_done
+  input  logic                    word_done,
+  input  logic                    tile_ready
 );
 
   localparam int WORD_W = DATA_W + 3 * SEGS + 2 * SEGS * POS_W + SEGS * DELTA_W;
@@ -43,8 +44,9 @@ module hrn_ingress_stage
   logic              main_clk;
   logic              skid_clk;
 
-  // handshake; ing_ready also falls after any cycle in which the word register holds, even with the
-  // skid entry free, so that a wait in the tile or the extractor is always seen as backpressure
+  // handshake; ing_ready also falls after any cycle in which the word register holds or the tile's
+  // in_ready is low, even with the skid entry free, so that a wait in the tile or the extractor is
+  // always seen as backpressure
   assign ing_ready = ready_reg & rst_n;
   assign accept = ing_valid & ing_ready;
   assign main_free = ~main_valid | word_done;
@@ -60,7 +62,7 @@ module hrn_ingress_stage
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      ready_reg <= ~skid_valid_next & main_free;
+      ready_reg <= ~skid_valid_next & main_free & tile_ready;
     end
   end
 

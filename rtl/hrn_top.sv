@@ -129,7 +129,8 @@ module hrn_top
       .word_seg_start (word_seg_start),
       .word_seg_end   (word_seg_end),
       .word_seg_delta (word_seg_delta),
-      .word_done      (word_done)
+      .word_done      (word_done),
+      .tile_ready     (in_ready[p])
     );
 
     hrn_cfg_extractor u_extractor (

@@ -6,6 +6,9 @@ module hrn_tb;
   localparam int EDGE_LIMIT = 30000;
   localparam int BLOCK_LIMIT = 4000;
 
+  // edges from the release (edge m) to the first ingress transfer, which comes after ing_ready rises at m+4
+  localparam int FIRST_MOVE = 5;
+
   typedef enum int {EGR_ON, EGR_OFF, EGR_RANDOM, EGR_BURST} egress_mode_t;
 
   // clocks, reset and test pins
@@ -204,6 +207,7 @@ module hrn_tb;
   always @(negedge clk) begin : cycle
     longint e;
     bit in_window;
+    bit ready_window;
     e = edges + 1;
 
     if (e > longint'(EDGE_LIMIT)) begin
@@ -251,6 +255,7 @@ module hrn_tb;
       reset_cleared = 1;
     end
     in_window = reset_fall > 0 && e >= reset_fall + 3 && (reset_rise == 0 || e <= reset_rise + 3);
+    ready_window = reset_fall > 0 && e >= reset_fall + 3 && (reset_rise == 0 || e < reset_rise + FIRST_MOVE);
 
     for (int p = 0; p < P; p++) begin
       bit ingress_move;
@@ -266,14 +271,12 @@ module hrn_tb;
       if (!started)
         continue;
 
-      if (in_window) begin
-        if (ing_ready[p])
-          fail($sformatf("port %0d edge %0d: ing_ready high while reset is active", p, e));
-        if (egr_valid[p])
-          fail($sformatf("port %0d edge %0d: egr_valid high while reset is active", p, e));
-      end
-      if (reset_rise > 0 && e == reset_rise + 4 && !ing_ready[p])
-        fail($sformatf("port %0d edge %0d: ing_ready not high at the fourth edge after release", p, e));
+      if (ready_window && ing_ready[p])
+        fail($sformatf("port %0d edge %0d: ing_ready high in reset or before the fifth edge after release", p, e));
+      if (in_window && egr_valid[p])
+        fail($sformatf("port %0d edge %0d: egr_valid high while reset is active", p, e));
+      if (reset_rise > 0 && e == reset_rise + FIRST_MOVE && !ing_ready[p])
+        fail($sformatf("port %0d edge %0d: ing_ready not high at the fifth edge after release", p, e));
 
       if (!ing_ready[p] || !egr_ready[p]) begin
         last_blocked[p] = e;
@@ -282,7 +285,7 @@ module hrn_tb;
       end
       if (reset_rise > 0 && e >= reset_rise + 4 && !egr_ready[p])
         monitor[p].stall_free = 0;
-      if (watch_ready && !ing_ready[p] && e >= reset_rise + 4) begin
+      if (watch_ready && !ing_ready[p] && e >= reset_rise + FIRST_MOVE) begin
         if (ready_low[p] < 4)
           $display("port %0d edge %0d: ing_ready low (reset released at %0d)", p, e, reset_rise);
         ready_low[p]++;
@@ -421,9 +424,9 @@ module hrn_tb;
       @(posedge clk);
   endtask
 
-  // the release is seen once the fourth edge after it has passed
+  // the release is seen once the first ingress transfer after it has been possible
   task automatic wait_released();
-    while (!(reset_rise > 0 && edges >= reset_rise + 4))
+    while (!(reset_rise > 0 && edges >= reset_rise + FIRST_MOVE))
       @(posedge clk);
   endtask
 
@@ -609,7 +612,7 @@ module hrn_tb;
       stream[p].flush();
     end
     count_percent = 90;
-    window_start = reset_rise + 4 + 64;
+    window_start = reset_rise + FIRST_MOVE + 64;
     window_end = window_start + 1024;
     wait_drained();
   endtask
@@ -625,7 +628,7 @@ module hrn_tb;
       stream[p].flush();
     end
     count_percent = 100;
-    window_start = reset_rise + 4 + 32;
+    window_start = reset_rise + FIRST_MOVE + 32;
     window_end = window_start + 900;
     watch_ready = 1;
     wait_ingress();
@@ -830,8 +833,8 @@ module hrn_tb;
     end
     wait_released();
     for (int p = 0; p < P; p++)
-      fail_if_not(first_accept[p] == reset_rise + 4, $sformatf("port %0d: first word after reset taken at edge %0d, not %0d",
-                  p, first_accept[p], reset_rise + 4));
+      fail_if_not(first_accept[p] == reset_rise + FIRST_MOVE, $sformatf("port %0d: first word after reset taken at edge %0d, not %0d",
+                  p, first_accept[p], reset_rise + FIRST_MOVE));
     wait_drained();
     for (int p = 0; p < P; p++)
       check_reset_values(p, 3);
