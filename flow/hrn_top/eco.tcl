@@ -11,10 +11,17 @@ remove_fillers
 
 # placement kept the scan enable tree whole but moved its sinks after it was built, so some leaf nets
 # run far; sign-off read their slew 35% above this extraction, so they are held to 70% of the limit.
-# Every other net is held for the repair, since that margin on all nets cost 47 ps of setup here.
+# So are the nets of the hold delay chains, where sign-off found one at 410 ps. Every other net is
+# held for the repair, since that margin on all nets cost 47 ps of setup here.
+proc hold_chain_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
 set held {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[string match scan_en_tree_* [$net getName]] || [$net isDoNotTouch]} continue
+    if {[string match scan_en_tree_* [$net getName]] || [$net isDoNotTouch] || [hold_chain_net $net]} continue
     $net setDoNotTouch 1
     lappend held $net
 }

@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 load_stage cts
 
 # the ingress inputs need about 70 ps of hold delay each, since the port delays count from the mean
-# arrival of a 450 ps tree; the delay cells do that in one cell where buffers take three
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# arrival of a 450 ps tree; the delay cells do that in one cell where buffers take three. Only the two
+# largest are used: at FF they give 79 and 89 ps per um of width, against 54 for HB1xp67.
+unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -24,7 +25,7 @@ report_stage_figures global_route_repaired
 route_gate 0.05
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/routed.drc.rpt
-repair_routed_timing -setup_margin 4 -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+repair_routed_timing -setup_margin 12 -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/routed.drc.rpt]
 
 # the technology LEF carries no antenna rules, so this only confirms that nothing is left
