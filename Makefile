@@ -166,6 +166,7 @@ include tools/equivalence.mk
 include tests/lane_toggle/lane_toggle.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/own_checks.mk
+include scripts/timing_checks.mk
 
 # the whole sign-off: both levels from a clean build to GDS and hand-off, the sign-off command on
 # each, then the project's own checks; every part runs, and the target fails if any part failed
@@ -181,7 +182,7 @@ signoff-top:
 	signoff run signoff/hrn_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hrn_top --record
 
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-reset-x-tile \
-	check-reset-x-top check-cells-tile check-cells-top check-ir-scaled ir-maps
+	check-reset-x-top check-cells-tile check-cells-top flat-timing check-clock-skew check-ir-scaled ir-maps
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; exit $$status
