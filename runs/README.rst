@@ -69,6 +69,57 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - -
+   * - r07
+     - 81ffd60
+     - block, flat
+     - flat timing, both modes
+     - +1.86
+     - 0
+     - +2.03
+     - -
+     - -
+     - -
+   * - r07
+     - 29cb98f
+     - block, flat
+     - flat timing, both modes
+     - +1.86
+     - 0
+     - -3.27 (shift), -1.30 (func)
+     - -
+     - -
+     - -
+   * - r09
+     - 81ffd60 (grid changed)
+     - tile
+     - global route, M5 pairs at 2.16 um
+     - -55.0
+     - -3,564
+     - +0.7
+     - 0
+     - -
+     - -
+   * - r09
+     - 81ffd60 (grid changed)
+     - tile
+     - global route, narrow M5 pairs added
+     - -44.4
+     - -2,103
+     - +3.1
+     - 0
+     - -
+     - -
+   * - r10
+     - 29cb98f
+     - top
+     - routed, ECO, GDS
+     - +18.3
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 16,150 (own)
+
 
 Records
 -------
@@ -79,3 +130,7 @@ Records
 - r04-early-checks.rst: early sign-off checks of the placed levels.
 - r05-own-checks.rst: the project's own checks on bad inputs.
 - r06-routing.rst: both levels routed, and the tile's first whole sign-off.
+- r07-flat-timing.rst: flat timing of the block and the clock arrival spread.
+- r08-own-checks.rst: cell mix, hold cells, scaled IR drop and reset from X.
+- r09-tile-straps.rst: two grids with more M5 straps against the tile's drop.
+- r10-signoff.rst: RTL freeze, the top with fewer hold cells, and whole sign-off of both levels.

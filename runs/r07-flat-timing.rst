@@ -133,6 +133,55 @@ On that measure the block reads 119.1 ps at slow and each tile 94 to 98 ps,
 which is over the tile limit. That figure is written in the report and is
 not checked.
 
+Layout of 29cb98f
+-----------------
+
+The same sessions on the hand-off of the layouts built with commit 29cb98f
+(the tile as in r06, the top with the RTL of f0a9128 and hold repair by the
+two largest delay cells), ``make flat-timing check-clock-skew``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+     - Hold endpoints
+   * - func, slow
+     - +1.86
+     - +8.41
+     - 0
+     - 0
+   * - func, fast
+     - +163.92
+     - -1.30
+     - -24.27
+     - 46
+   * - shift, slow
+     - +12.09
+     - +2.40
+     - 0
+     - 0
+   * - shift, fast
+     - +275.29
+     - -3.27
+     - -331.73
+     - 306
+
+Every hold miss is an ingress data input into its staging register, held
+by one HB3xp67 (``ing_data[1053]`` to ``g_port[2].u_ingress.skid_word[29]``,
+-1.3 ps in func and -3.3 ps in shift). Flat, the port delays count from the
+mean arrival over all 102,330 registers, the tiles' included, while the
+top's own hold repair counts from the mean of its own registers, with a
+margin of 2 ps. The flat reference lies a few ps earlier, and the inputs
+that the top's repair left within 2 ps of its own bound miss by as much.
+In shift mode the D pins are timed although scan_en selects SI. The miss
+stands in signoff/pending as flat_timing.
+
+The spread is within the limits: worst tile 23.0 ps at slow (u_tile1) and
+25.3 ps at fast (u_tile4), block 41.3 ps at slow and 31.5 ps at fast.
+
 Fault trials
 ------------
 
@@ -173,8 +222,6 @@ Fault trials
 Not checked
 -----------
 
-- The layouts now being built. These figures are from the earlier layout's
-  copies only.
 - The typical corner, and the spread in shift mode.
 - Slew, capacitance and fanout. These are left to sign-off.
 - The second read of the parasitics after the constraints guards against a

@@ -112,6 +112,37 @@ first cycle after release, while ``egr_valid`` is low. This miss is open: a
 reset of the marker bits or a statement in the specification that the markers
 are known from edge n+5 would settle it, and neither has been made.
 
+Layout of 29cb98f
+-----------------
+
+The same checks on the hand-off netlists of the layouts built with commit
+29cb98f (``make check-cells-tile check-cells-top check-reset-x-tile
+check-reset-x-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - standard cells, area (um2)
+     - 45,643, 7,157.6
+     - 104,151, 16,150.3 (own cells)
+   * - SLVT share of cells
+     - 10.20%
+     - 3.79% own, 8.78% with the eight tiles
+   * - hold cells, share of cell area
+     - 1,601 cells, 1.80%
+     - 11,926 cells (7,403 HB3xp67, 2,472 HB4xp67, 2,051 buffers), 1,049.8 um2, 6.50% of own area
+   * - reset from unknown
+     - 342 samples, 0 wrong
+     - 253 samples, 0 wrong
+
+The egress word register now takes the tile's word only while the port is
+out of reset (commit f0a9128), so the markers are known from the port's
+release, and ing_ready first rises after edge m+4 as the specification
+states. Both levels pass, and the top's hold cells are within the target.
+
 Checks on bad inputs
 --------------------
 

@@ -1,0 +1,17 @@
+name,figure,value
+hrn_tile,bench_egress_gbps,6400
+hrn_tile,bench_latency_cycles,8
+hrn_tile,bench_window_end_ns,705
+hrn_tile,bench_window_start_ns,50
+hrn_tile,cell_area_um2,7157.63
+hrn_tile,core_area_um2,10543.5
+hrn_tile,die_area_um2,10998.1
+hrn_tile,excepted_endpoints,0
+hrn_tile,exceptions,2
+hrn_tile,hold_slack_ns,0.001353
+hrn_tile,period_ns,0.64
+hrn_tile,power_mw,74.3274
+hrn_tile,setup_slack_ns,0.008865
+hrn_tile,synth_cells,38717
+hrn_tile,timed_endpoints,39692
+hrn_tile,wire_length_um,411511
