@@ -161,6 +161,18 @@ $(TILE_DIR)/congestion.png: $(TILE_DIR)/placed.odb flow/common/picture.tcl
 $(TOP_DIR)/congestion.png: $(TOP_DIR)/placed.odb flow/common/picture.tcl
 	DEF=$(TOP_DIR)/placed.def IMAGE=$@ TOP_LAYER=M7 MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	taskset -c $(CPUS) openroad -no_init -gui flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+# pictures of the routed levels for the documents, from their DEF, by the open OpenROAD build
+.PHONY: pictures
+pictures: $(TILE_DIR)/layout.png $(TOP_DIR)/layout.png
+
+$(TILE_DIR)/layout.png: $(TILE_DIR)/final.odb scripts/layout_picture.tcl
+	DEF=$(TILE_DIR)/final.def IMAGE=$@ WIDTH_PX=400 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	taskset -c $(CPUS) openroad -no_init -gui scripts/layout_picture.tcl > $(TILE_DIR)/layout_picture.log 2>&1
+
+$(TOP_DIR)/layout.png: $(TOP_DIR)/final.odb $(TILE_DIR)/hrn_tile.lef scripts/layout_picture.tcl
+	DEF=$(TOP_DIR)/final.def IMAGE=$@ WIDTH_PX=1200 MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	taskset -c $(CPUS) openroad -no_init -gui scripts/layout_picture.tcl > $(TOP_DIR)/layout_picture.log 2>&1
+
 include checks.mk
 include tools/equivalence.mk
 include tests/lane_toggle/lane_toggle.mk

@@ -86,8 +86,9 @@ First round
      - breaks function
      - The reset opens every clock gate.
      - Bench run test=reset (reset with egress stalled, access in the first
-       cycle after release); gate-level runs from random and all-ones states
-       not run yet.
+       cycle after release); the four-state reset check of both final
+       netlists from X (r08) and sign-off's gate-level bench runs of the tile
+       (r10).
    * - 9
      - The fill stage could not know the removal carried into the next word
        without adding it to its own loop (about 120 to 200 ps at SS).

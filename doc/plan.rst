@@ -247,7 +247,8 @@ and the first placement (run r02) compare as follows:
      - 769.6 x 154.2 um (4.99:1)
 
 The die is the row of tiles and channels (8 x 88.9 + 7 x 8.0 um, plus the
-margins) by the tile height and both bands. The north band is the larger,
+margins) by the tile height and both bands. The outline is fixed from RTL
+freeze (commit f0a9128) on: die 769.6 x 154.2 um, tile 88.9 x 123.7 um. The north band is the larger,
 since it holds each port's ingress word register, skid entry and extractor,
 and the clock trunk.
 

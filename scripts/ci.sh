@@ -1,8 +1,9 @@
 #!/bin/bash
-# Continuous integration: sign-off's lock, design and bench checks (and
-# mutants) at both levels, the full-size flow at every level as far as it
-# goes, the early sign-off check on each placed layout, equivalence of the
-# last netlist with the RTL, and the floorplan and scan check.
+# Continuous integration: sign-off's lock, design, bench, mutant and coverage
+# checks at both levels, the full-size flow through detailed routing and GDS
+# at every level, the early sign-off check on each placed layout, equivalence
+# of each level's final netlist with the RTL, and the project's own checks of
+# floorplan, scan, reset, cell mix and routed slack.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,20 +13,43 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  local log="$out/$name.log"
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "pass  $name  ($((SECONDS - start)) s)"
+    echo "pass  $name  ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s)"
-    tail -25 "$log" | sed 's/^/      /'
+    echo "FAIL  $name  ($seconds s)"
+    tail -25 "$out/$name.log" | sed 's/^/      /'
   fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$out/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
+
+# a step in the background, on its own cores; its result is read by collect
+background() {
+  local name=$1
+  shift
+  ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+}
+
+collect() {
+  local name=$1
+  wait
+  if [ -f "$out/$name.status" ]; then
+    read -r status seconds < "$out/$name.status"
+  else
+    status=1 seconds=0
+  fi
+  record "$name" "$status" "$seconds"
 }
 
 # a sign-off run passes when its verdict is PARTIAL or OPEN, never FAIL or ERROR
@@ -33,16 +57,25 @@ signoff_step() {
   local config=$1
   local folder=$2
   shift 2
-  signoff run "$config" -j "${SIGNOFF_CORES:-8}" --out "$folder" "$@"
+  signoff run "$config" -j "${SIGNOFF_CORES:-6}" --out "$folder" "$@"
 }
 
-step signoff_tile_function signoff_step signoff/hrn_tile.toml build/ci/signoff-tile --only lock,design,bench,mutants
-step signoff_top_function signoff_step signoff/hrn_top.toml build/ci/signoff-top --only lock,design,bench,mutants
+# the sign-off runs on RTL take cores 8 to 13 one after the other, while the flow has 0 to 7
+function_checks() {
+  local status=0
+  local only=lock,design,bench,mutants,coverage
+  taskset -c 8-13 signoff run signoff/hrn_tile.toml -j 6 --out build/ci/signoff-tile --only $only || status=1
+  taskset -c 8-13 signoff run signoff/hrn_top.toml -j 6 --out build/ci/signoff-top --only $only || status=1
+  return $status
+}
 
-step flow make flow-ci
+rm -f "$out"/*.status
+background signoff_function function_checks
+step flow make flow-route handoff CPUS=0-7 THREADS=8
+collect signoff_function
 
-step slack_tile python3 scripts/check_slack.py hrn_tile build/hrn_tile/place.log signoff/pending
-step slack_top python3 scripts/check_slack.py hrn_top build/hrn_top/place.log signoff/pending
+step routed_tile python3 scripts/check_routed.py hrn_tile build/hrn_tile/eco.log signoff/pending
+step routed_top python3 scripts/check_routed.py hrn_top build/hrn_top/eco.log signoff/pending
 
 step early_tile signoff_step signoff/hrn_tile.toml build/ci/early-tile --early build/hrn_tile/placed.def
 step early_top signoff_step signoff/hrn_top.toml build/ci/early-top --early build/hrn_top/placed.def
@@ -51,6 +84,13 @@ step floorplan_tile make check-floorplan-tile
 step floorplan_top make check-floorplan-top
 
 step lane_toggle make check-lane-toggle
+step scan_tile make check-scan-tile
+step scan_top make check-scan-top
+step reset_tile make check-reset-x-tile
+step reset_top make check-reset-x-top
+step cells_tile make check-cells-tile
+step cells_top make check-cells-top
+step flat_timing make flat-timing check-clock-skew CPUS=0-7 THREADS=4
 
 step equivalence_tile make equivalence-tile
 step equivalence_top make equivalence-top
