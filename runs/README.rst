@@ -119,7 +119,16 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - 16,150 (own)
-
+   * - r10
+     - 29cb98f (grid changed)
+     - top
+     - global route, denser band grid
+     - -33.6
+     - -44.0
+     - -124.0
+     - 0
+     - -
+     - -
 
 Records
 -------

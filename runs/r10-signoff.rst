@@ -1,5 +1,5 @@
 r10: RTL freeze, the top's hold cells, and whole sign-off of both levels
-=======================================================================
+========================================================================
 
 RTL freeze
 ----------

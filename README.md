@@ -9,78 +9,104 @@ row), and the top (hrn_top) holds the ports' staging registers and the
 extractor and responder of in-band configuration packets. The target is
 ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 
-![Placed top: eight tiles in a row between the ingress band (north) and the egress band (south), with the M7 straps](doc/images/hrn_top_placed.png)
+![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), with the M7 straps](doc/images/hrn_top_routed.png)
 
-The block is **not signed off**. Both levels are synthesized, placed, routed
-and streamed at full size. The tile's first whole sign-off run fails on IR
-drop (and on bench checks since corrected); the top has had only a partial
-sign-off run (see Status).
+The block is **not signed off**. The RTL is frozen at commit f0a9128. Both
+levels are routed and streamed at full size, and the sign-off command has
+run whole on both. The tile's verdict is open on IR drop alone; the top
+fails on IR drop, hold at the fast corner, the M9 width rule, two checks
+that cannot describe the stitched scan inputs of the tiles, and four
+checks whose timing session ran out of time (see Status).
 
 ## Targets and results
 
-Placement figures come from commit 150ee66 (the flow through placement and
-the checks of continuous integration), routed and sign-off figures from
-commit 81ffd60, bench figures from commit 12ca6af. The runs are described in
-runs/.
+Sign-off, layout and own-check figures come from the layouts built with
+commit 29cb98f (the tile's layout is unchanged since 81ffd60) and the
+sign-off runs recorded in runs/r10-signoff.rst; bench figures from the RTL
+of f0a9128. The runs are described in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | placed WNS: tile +21.2 ps, top +21.3 ps (ideal clocks); routed, sign-off: tile +8.9 ps, top -2.65 ps (two endpoints) | r02, r06 |
-| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +1.35 ps; top +1.87 ps (partial run) | r06 |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +8.9 ps, top +7.5 ps; flat: +1.9 ps | r10, r07 |
+| Hold at SS and FF | met, uncertainty 8 ps | tile +1.4 ps; top -6.7 ps at FF (470 ingress inputs, func) and -8.4 ps (868, shift), missed; flat -1.3 ps (func), -3.3 ps (shift), missed | r10, r07 |
+| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels; shift setup slack 2.6 ns in the tile | r10 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s | bench test=virus |
-| Latency without backpressure | at most 11 cycles | 11 cycles (longest over all runs, in test=packing; 8 in the virus run) | bench |
+| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs; 8 in the virus run) | bench |
 | Tile utilization at the start of placement | 62% | 62.0% | r02 |
 | Channels between tiles | at most 12 um | 8.02 um | r02 |
 | Outline | 5:1 strip | 769.6 x 154.2 um (4.99:1) | r02 |
-| Scan chain balance | within 5% | tile 0.0%, top 0.1% | r02 |
-| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; early sign-off passes sdc at both levels | r04 |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held in the flow's settings by the floorplan check | r02 |
+| Scan chain balance | within 5% | tile 0.04%, top 0.12% | r10 |
+| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at the tile | r10 |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r02 |
+| SLVT share | at most 28% of cells | tile 10.2%, block 8.8% | r10 |
+| Hold buffers | under 7% of cell area | tile 1.80%, top 6.50% of its own cell area | r10 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | 23 ps in a tile, 41 ps across the block (flat, SS) | r07 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | tile 0.66% and top 5.76% on VSS at 1x; sum at 1.25x 8.0% (VSS), 7.1% (VDD), missed | r10 |
+| Power under the virus | | tile 74.3 mW, block 729 mW | r10 |
 | Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r01 |
-| Top's own logic | planned 30,000 cells | 74,431 cells | r01 |
-| SLVT share | at most 28% of cells | not yet measured by a script of the project | |
-| Hold buffers | under 7% of cell area | flow report: tile 1.80%, top 8.7% of its own cells (missed) | r06 |
-| Clock skew | 60 ps in a tile, 120 ps across the block | flow report: tile registers within 21 ps; across the block not measured; no script of the project yet | r06 |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | tile 0.656% on VSS at 1x (missed); top not yet run | r06 |
+| Top's own logic | planned 30,000 cells | 74,539 cells | r10 |
+
+The IR maps of both levels under the virus are in doc/images
+(hrn_tile_VSS_ir.png and the others).
 
 ## Status
 
-Done: the specification (doc/interface.rst) with the plan and the review
-table (doc/), the reference model and the self-checking testbench (tb/),
-whose mutant scores pass at both levels, the RTL of both levels at SLOTS = 4
-(rtl/), constraints for the func and shift modes (constraints/), synthesis,
-floorplan, power grid, scan insertion, placement, clock trees, routing, ECO
-and GDS at both levels (flow/), equivalence of each placed netlist with its
-RTL, the floorplan and scan check, and the shifter lane toggle check under
-the virus (tests/lane_toggle/).
+Done: the specification (doc/interface.rst) with the plan, the review table
+and the integration notes (doc/), the reference model and the self-checking
+testbench (tb/; coverage 100% of lines and over 99% of branches, mutant
+scores pass at both levels), the RTL at SLOTS = 4 (rtl/), constraints for
+the func and shift modes (constraints/), synthesis, floorplan, power grid,
+scan insertion, placement, clock trees, routing, ECO, GDS and hand-off views
+at both levels (flow/), the scan chain files and the scan shift simulation,
+the four-state reset check, equivalence of both final netlists with the
+RTL, flat timing and clock arrival spread, the cell mix checks, the scaled
+IR check and IR maps, and whole sign-off runs of both levels.
 
-Open: the tile's IR drop (0.656% against 0.6%); the top's hold cells (8.7%
-of its own area against 7%), its setup miss of 2.65 ps and one slew miss; the
-whole sign-off run of the top and a repeat of the tile's with the corrected
-bench; the scan chain definitions as a hand-off file; RTL freeze; the
-project's scripts for skew, SLVT share, hold-buffer area, IR at 1.25 times
-and flat timing; the scan shift simulation; the four-state reset simulation.
-The ingress staging keeps ing_ready high while it is empty and the tile's
-in_ready is low, against the specification's rule, so a packet behind a
-growing word can count with a latency of up to 11 cycles (the limit); the fix
-also moves ing_ready's first rise after reset by one cycle. The items that
-sign-off or the project's scripts judge and that are not met stand in
-signoff/pending with their figures.
+Open, each in signoff/pending with its figure:
+
+- IR drop: the tile at 0.66% against 0.6% (a cluster of S3 data inverters;
+  a grid with narrow M5 pairs reads 0.49% at placement but cost 36 ps of
+  setup at global route, r09); the top at 5.1% and 5.8% against 1.8%, since
+  its M8 and M9 straps are far too thin for about 6 W/mm2 (r10).
+- The deck's 2 um width limit on M9, which the top's 8 um M9 straps and bump
+  pads break. M9 must become a mesh of 2 um straps.
+- Hold at the top's ingress inputs at FF, in sign-off (up to 8.4 ps) and in
+  flat timing (3.3 ps); a larger margin in the flow would take the hold
+  cells past 7%.
+- equiv and rtl at the top compare the tiles' scan_in pins, which scan
+  stitching rewires; the configuration can name only ports, so these are
+  listed as a fault of the sign-off command ('tool:') and the project's own
+  equivalence of the final netlist stands in.
+- sdc, exceptions, constrained and clocks at the top: the whole run's
+  session for them did not end within 60 minutes on a shared machine. The
+  early check of the placed top passes the first three in CI.
+- The top's level check, which needs a passing tile run.
+
+Noticed and left: the top's own logic is 74,539 cells against the plan's
+30,000 (within the size limit); the tile's S1 to S2 decoder paths pass by a
+few ps, so any new placement of the tile moves its slack by tens of ps.
 
 ## Use
 
 The test command is `make ci`, which continuous integration runs
-(scripts/ci.sh): sign-off's lock, design, bench and mutant checks at both
-levels, the full-size flow through placement at both levels, the placed
-slack against signoff/pending, the early sign-off check of each placed
-layout, the floorplan and scan check, and equivalence of each placed netlist
-with its RTL. It ends with a line `N passed, N failed`.
+(scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks
+at both levels, the full-size flow through detailed routing, GDS and
+hand-off at both levels, routed setup, hold and router DRC against
+signoff/pending, the early sign-off check of each placed layout, the
+floorplan and scan check, the lane toggle, scan shift and reset checks,
+the cell mix checks, flat timing and clock arrival spread, and equivalence
+of each final netlist with its RTL. It ends with a line `N passed, N
+failed`.
 
 | Command | What it does |
 |---|---|
-| `make flow-ci` | synthesis, floorplan, power grid and placement of the tile, its abstract, then the same for the top |
-| `make check-floorplan-tile`, `check-floorplan-top` | the floorplan and scan check of a placed level |
-| `make equivalence-tile`, `equivalence-top` | proves the placed netlist equal to the RTL |
-| `signoff run signoff/hrn_tile.toml` | sign-off of the tile (then `signoff/hrn_top.toml`) |
+| `make flow-route` | both levels from synthesis to GDS, the tile's views in between |
+| `make handoff` | netlists, SPEF, constraints, GDS and the tile's LEF and Liberty in build/LEVEL/handoff |
+| `make scan-chains-tile`, `scan-chains-top` | the scan chain files of the hand-off |
+| `make signoff` | the flow and hand-off, the sign-off command on both levels (`--record`), then the project's own checks |
+| `make own-checks` | floorplan, scan, reset, cell mix, flat timing, skew, scaled IR and IR maps |
+| `make equivalence-tile`, `equivalence-top` | proves the final netlist equal to the RTL |
+| `make pictures` | pictures of the routed levels |
 
 Build results go to build/, which may be a link to a cache folder.
 
@@ -97,10 +123,11 @@ platform of OpenROAD-flow-scripts at /opt/orfs/flow/platforms/asap7.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; SLOTS in hrn_pkg |
 | tb/ | reference model, testbench and its README |
-| doc/ | interface specification, plan, review table, integration notes |
+| tests/ | lane toggle, scan shift and reset checks |
+| doc/ | interface specification, plan, review table, integration notes, pictures |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts per level and stage |
 | tools/ | synthesis script, tool recipes and their versions |
 | scripts/ | the project's checks and CI driver |
 | signoff/ | sign-off configurations, the locked limits, the pending list |
-| runs/ | table of runs and their records |
+| runs/ | table of runs, their records, and sign-off's recorded figures |
