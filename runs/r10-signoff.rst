@@ -107,8 +107,16 @@ by cause:
 
 - Hold at the ingress inputs. Sign-off reads the staging registers' clock
   11 ps later than the flow's extraction, so inputs that the flow repaired
-  to +2 ps miss by up to 8 ps. A flow margin that covers it would add a
-  cell at most of the 4,900 inputs and take the hold cells past 7%.
+  to +2 ps miss by up to 8 ps. The same path timed by the layout tool with a
+  SPEF from the open OpenROAD build's extraction of the final DEF (cut
+  resistances set as the platform gives them) reads the capture clock at
+  322.6 ps and the slack at -6.1 ps, as sign-off does; with the layout
+  tool's own extraction it reads 311.6 ps and -0.5 ps. The difference lies
+  in the extraction, not in the libraries or constraints. Setting the cut
+  resistances in the database before the layout tool's extraction changed
+  nothing. A uniform flow margin of 8 ps would add a cell at most of the
+  4,900 inputs and take the hold cells past 7%; the next step is a hold
+  repair in the ECO stage on the open build's parasitics.
 - equiv and rtl compare the tiles' scan_in pins, which scan stitching feeds
   from the top's chains. [[inserted]] takes ports only, so the rows are
   'tool:' rows, and the project's own equivalence of the final netlist
@@ -155,6 +163,15 @@ reads 31.3 and 42.4 mV there against sign-off's 35.9 and 40.3 mV.
    * - M7 at 4.32, M8 2.0 at 6.0, M9 as three 2 um straps a net
      - 17.6
      - 26.2
+   * - M8 2.0 at 6.0, M9 mesh of 2.0 at 6.0 (pads 22 um on the straps of their net)
+     - 13.9
+     - 16.5
+   * - the same, M7 at 4.32
+     - 12.9
+     - 15.1
+   * - the same, M7 at 2.16, band M5 and M6 at 2.16
+     - 7.7
+     - 11.9
 
 Only grids with denser M5 and M6 in the bands came under 12.6 mV (1.8%).
 One of them was taken through the flow: placement met timing (+48.5 ps) and
@@ -162,8 +179,9 @@ global route did not overflow, but the clock tree's wires went round the
 band straps, the mean clock arrival at SS rose from 498 to 625 ps at global
 route, and the reset input missed its bound by 34 ps, so the route stage's
 gate stopped it. The deck's 2 um limit on M9, found in the same hour, also
-rules out the wide M9 straps of these trials. The grid therefore stays as
-in 29cb98f. Next: an M9 mesh of 2 um straps with the bumps on the pad layer
+rules out the wide M9 straps of these trials; an M9 mesh of 2 um straps,
+which the deck allows, gives much the same figures. The grid therefore stays
+as in 29cb98f. Next: an M9 mesh of 2 um straps with the bumps on the pad layer
 above it, M8 at its widest every 6 um, and band straps that leave the
 clock trunk's tracks free.
 
