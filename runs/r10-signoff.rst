@@ -127,9 +127,11 @@ by cause:
 - DRC: the deck limits M9 to 2 um wide, and the 8 um M9 straps and bump
   pads break it at 29 places. The technology LEF gives
   no such limit for M9 (it gives 2 um for M8).
-- sdc, exceptions, constrained and clocks: their timing session had not
-  ended after 60 minutes, with the machine shared. The early check of the
-  placed top passes the first three in CI.
+- sdc, exceptions, constrained and clocks: their timing audit had not
+  ended after 60 minutes, with the machine shared. A rerun of these four
+  alone (``--only``, patience 8) worked through 40 to 200 of the top's
+  9,700 ports a minute and was stopped unfinished at the end of this round.
+  The early check of the placed top passes the first three in CI.
 
 Grid trials for the top
 -----------------------

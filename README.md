@@ -77,9 +77,11 @@ Open, each in signoff/pending with its figure:
   stitching rewires; the configuration can name only ports, so these are
   listed as a fault of the sign-off command ('tool:') and the project's own
   equivalence of the final netlist stands in.
-- sdc, exceptions, constrained and clocks at the top: the whole run's
-  session for them did not end within 60 minutes on a shared machine. The
-  early check of the placed top passes the first three in CI.
+- sdc, exceptions, constrained and clocks at the top: their timing audit
+  had not ended after 60 minutes in the whole run, nor after 40 minutes
+  more in a rerun alone, at 40 to 200 of the top's 9,700 ports a minute.
+  The top's configuration now allows it 160 minutes. The early check of the
+  placed top passes the first three in CI.
 - The top's level check, which needs a passing tile run.
 
 Noticed and left: the top's own logic is 74,539 cells against the plan's
