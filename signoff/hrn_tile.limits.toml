@@ -24,3 +24,7 @@ name = "scan_clk"              # test clock, 200 MHz; reaches the tile on its cl
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"        # the tile outline fixed at RTL freeze: 62% utilization at the start of placement, 88.9 x 123.7 um
+max = 11000

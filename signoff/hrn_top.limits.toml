@@ -55,3 +55,7 @@ min = 6400
 [[goal]]
 figure = "bench_max_latency_cycles"   # FIGURE latency_cycles: first kept byte in to start of packet out, both readys high
 max = 11
+
+[[goal]]
+figure = "die_area_um2"        # the outline fixed at RTL freeze: 5:1 strip from tiles at 62% utilization, 769.6 x 154.2 um
+max = 118900
