@@ -35,5 +35,9 @@ copies = sorted(cell.name for cell in layout.each_cell()
 if copies:
     raise RuntimeError("copies of cells: " + " ".join(copies[:20]))
 
-layout.write(out)
+# without timestamps the same layout streams to the same bytes, so a block's sign-off report still
+# matches its GDS after the stream is redone
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("streamed %s: %d cells, %d instances at the top" % (out, layout.cells(), top.child_instances()))
