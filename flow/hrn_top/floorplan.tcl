@@ -122,10 +122,25 @@ for {set port 0} {$port < $ports} {incr port} {
             place_edge_pin "egr_$field\[$index\]" south [tile_pin_x $port "out_$field\[$bit\]"]
         }
     }
+}
+
+# each chain starts and ends over its own quarter of the port, where its ingress part ends in the top
+# rows: scan_in straight above the tile's scan_in, scan_out between the two data pins east of it
+proc scan_out_x {port chain} {
+    set scan_x [tile_pin_x $port "scan_in\[$chain\]"]
+    set east {}
+    for {set bit 0} {$bit < 512} {incr bit} {
+        set x [tile_pin_x $port "in_data\[$bit\]"]
+        if {$x > $scan_x} { lappend east $x }
+    }
+    set east [lsort -real $east]
+    expr {([lindex $east 0] + [lindex $east 1]) / 2.0}
+}
+for {set port 0} {$port < $ports} {incr port} {
     for {set chain 0} {$chain < 4} {incr chain} {
         set index [expr {4 * $port + $chain}]
         place_edge_pin "scan_in\[$index\]" north [tile_pin_x $port "scan_in\[$chain\]"]
-        place_edge_pin "scan_out\[$index\]" south [tile_pin_x $port "scan_out\[$chain\]"]
+        place_edge_pin "scan_out\[$index\]" north [scan_out_x $port $chain]
     }
 }
 

@@ -16,9 +16,10 @@ proc flop_quarters {flops} {
     lmap quarter {0 1 2 3} { lrange $flops [expr {$quarter * $count / 4}] [expr {($quarter + 1) * $count / 4 - 1}] }
 }
 
-# chain 4p+c: scan_in on the north edge, a quarter of port p's ingress and extractor flops, chain c
-# of tile p, a quarter of its egress and responder flops, scan_out on the south edge; the shared
-# reset flops go at the heads of the chains whose scan_in pins are nearest, so that no chain ends on
+# chain 4p+c: scan_in, chain c of tile p, a quarter of port p's egress and responder flops north to
+# south, a quarter of its ingress and extractor flops south to north, scan_out on the north edge
+# no top flop may come ahead of the tile, whose scan_in the RTL ties to the port; the shared reset
+# flops open the ingress part of the chains with the nearest scan_out pins, so that no chain ends on
 # the synchronizer's first stage
 proc stitch_scan_chains {} {
     global ports row_height
@@ -31,7 +32,7 @@ proc stitch_scan_chains {} {
         set nearest {}
         for {set index 0} {$index < 4 * $ports} {incr index} {
             if {[dict exists $heads $index]} continue
-            lassign [centre [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]] pin_x pin_y
+            lassign [centre [lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0]] pin_x pin_y
             lappend nearest [list [expr {abs($pin_x - $x) + abs($pin_y - $y)}] $index]
         }
         dict set heads [lindex [lsort -integer -index 0 $nearest] 0 1] $flop
@@ -42,13 +43,10 @@ proc stitch_scan_chains {} {
         set south [flop_quarters [matching_flops $all [list "g_port\\\[$port\\\].u_egress.*" "g_port\\\[$port\\\].u_responder.*"]]]
         for {set chain 0} {$chain < 4} {incr chain} {
             set index [expr {4 * $port + $chain}]
-            set head [expr {[dict exists $heads $index] ? [dict get $heads $index] : {}}]
-            set ingress [concat $head [snake_order [lindex $north $chain] $band]]
-            set tail [link_chain [port_net "scan_in\[$index\]"] $ingress]
 
             set tile_in [$tile findITerm "scan_in\[$chain\]"]
             $tile_in disconnect
-            $tile_in connect $tail
+            $tile_in connect [port_net "scan_in\[$index\]"]
             set tile_out [$tile findITerm "scan_out\[$chain\]"]
             set net [$tile_out getNet]
             if {$net eq "NULL"} {
@@ -57,8 +55,12 @@ proc stitch_scan_chains {} {
             }
 
             set egress [snake_order [lindex $south $chain] $band]
-            drive_scan_out "scan_out\[$index\]" [link_chain $net $egress]
-            puts "scan chain $index: [llength $ingress] + tile chain $chain + [llength $egress] flops"
+            set net [link_chain $net $egress]
+
+            set head [expr {[dict exists $heads $index] ? [dict get $heads $index] : {}}]
+            set ingress [concat $head [lreverse [snake_order [lindex $north $chain] $band]]]
+            drive_scan_out "scan_out\[$index\]" [link_chain $net $ingress]
+            puts "scan chain $index: tile chain $chain + [llength $egress] + [llength $ingress] flops"
         }
     }
 }
