@@ -107,8 +107,8 @@ proc expected_edge {name} {
         if {[regexp {^(in_|cfg_req_|clk$|rst_n$|scan_en$|scan_in)} $name]} { return north }
         if {[regexp {^(out_|cfg_rsp_|rsp_gap_req$|scan_out)} $name]} { return south }
     } else {
-        if {[regexp {^(ing_|clk$|scan_clk$|rst_n$|test_mode$|scan_en$|scan_in)} $name]} { return north }
-        if {[regexp {^(egr_|scan_out)} $name]} { return south }
+        if {[regexp {^(ing_|clk$|scan_clk$|rst_n$|test_mode$|scan_en$|scan_in|scan_out)} $name]} { return north }
+        if {[regexp {^egr_} $name]} { return south }
     }
     return unknown
 }
@@ -230,6 +230,18 @@ if {$level eq "hrn_top"} {
             }
         }
         result pin_columns $pin_columns_ok "each port's data pins lie over or under its own tile"
+        set scan_errors {}
+        for {set port 0} {$port < $tile_count} {incr port} {
+            set box [[lindex $tiles $port] getBBox]
+            for {set chain 0} {$chain < $tile_chain_count} {incr chain} {
+                foreach name [list "scan_in\[[expr {4 * $port + $chain}]\]" "scan_out\[[expr {4 * $port + $chain}]\]"] {
+                    if {![info exists ::pin_x($name)] || $::pin_x($name) < [um [$box xMin]] || $::pin_x($name) > [um [$box xMax]]} {
+                        lappend scan_errors $name
+                    }
+                }
+            }
+        }
+        result scan_pin_columns [expr {[llength $scan_errors] == 0}] "scan_in and scan_out of chain 4p+c over tile p; outside: [lrange $scan_errors 0 5]"
     }
     # band fill, recorded for the plan's band sizing
     set tile_bottom [um [[[lindex $tiles 0] getBBox] yMin]]
@@ -344,12 +356,21 @@ if {$level eq "hrn_top"} {
 }
 set lengths {}
 set chain_errors {}
+set head_errors {}
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         lappend chain_errors "scan_in\[$chain\] missing"
         continue
+    }
+    if {$level eq "hrn_top"} {
+        set first [find_successor [$bterm getNet]]
+        set port [expr {$chain / $tile_chain_count}]
+        set tile_chain [expr {$chain % $tile_chain_count}]
+        if {[lindex $first 0] ne "block" || [[lindex $first 1] getName] ne "u_tile$port" || [lindex $first 2] != $tile_chain} {
+            lappend head_errors "chain $chain starts at [lindex $first 0] [expr {[llength $first] > 1 && [lindex $first 0] ne "port" ? [[lindex $first 1] getName] : [lindex $first 1]}]"
+        }
     }
     lassign [trace_chain [$bterm getNet] $block_lengths] length end
     lappend report "chain $chain $length"
@@ -364,6 +385,9 @@ if {[info exists ::env(CHAIN_REPORT)]} {
     close $channel
 }
 result chain_ends [expr {[llength $chain_errors] == 0}] "$chain_count chains from scan_in to scan_out; [lrange $chain_errors 0 3]"
+if {$level eq "hrn_top"} {
+    result chain_heads [expr {[llength $head_errors] == 0}] "scan_in\[4p+c\] reaches chain c of u_tile<p> first, as the RTL ties them; [lrange $head_errors 0 3]"
+}
 if {[llength $lengths] > 0} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]

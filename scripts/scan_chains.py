@@ -247,9 +247,10 @@ def read_chain_file(path):
 
 
 class Tracer:
-    def __init__(self, netlist, tile_chains, sync_first_stage):
+    def __init__(self, netlist, tile_chains, sync_first_stage, tile_prefix):
         self.netlist = netlist
         self.tile_chains = tile_chains
+        self.tile_prefix = tile_prefix
         self.sync_first_stage = re.compile(sync_first_stage) if sync_first_stage else None
         self.owner = {}
 
@@ -351,11 +352,21 @@ class Tracer:
                 net = self.netlist.cells[instance][1].get(f"scan_out[{segment['number']}]")
                 if net is None:
                     raise Failure(f"chain {index}: {instance} scan_out[{segment['number']}] is not connected")
+        if self.tile_chains is not None:
+            self.check_head(index, elements)
         if self.sync_first_stage and elements and elements[-1][0] == "flop" and self.sync_first_stage.search(elements[-1][3]):
             raise Failure(f"chain {index}: ends on synchronizer first stage {elements[-1][3]}")
         return {"number": index, "scan_in": scan_in, "scan_out": scan_out, "length": length,
                 "inversion": polarity, "elements": elements, "between": between,
                 "flops": sum(element[0] == "flop" for element in elements)}
+
+    # the RTL ties each tile's scan_in to a port: chain k must enter chain k mod N of the tile k / N first
+    def check_head(self, index, elements):
+        count = len(self.tile_chains)
+        tile = f"{self.tile_prefix}{index // count}"
+        if not elements or elements[0][0] != "segment" or elements[0][3] != tile or elements[0][4] != index % count:
+            first = " ".join(str(field) for field in elements[0][:5]) if elements else "nothing"
+            raise Failure(f"chain {index}: starts with {first}, not with {tile} chain {index % count}")
 
     def tile_segment(self, index, instance, pin):
         if self.tile_chains is None:
@@ -426,7 +437,7 @@ def trace_command(arguments):
         raise Failure("scan_in and scan_out differ in width")
     clock = "scan_clk" if "scan_clk" in netlist.ports else "clk"
     mode = "test_mode" if "test_mode" in netlist.ports else None
-    tracer = Tracer(netlist, tile_chains, arguments.sync_first_stage)
+    tracer = Tracer(netlist, tile_chains, arguments.sync_first_stage, arguments.tile_prefix)
     chains = [tracer.trace(index, "scan_en") for index in range(chain_count)]
 
     flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell)]
@@ -485,6 +496,7 @@ def main():
     trace.add_argument("netlist")
     trace.add_argument("output")
     trace.add_argument("--tile-chains", help="chain file of the tile the netlist instantiates")
+    trace.add_argument("--tile-prefix", default="u_tile", help="tile instances are PREFIX0, PREFIX1, ... in port order")
     trace.add_argument("--sync-first-stage", help="regular expression of the names of synchronizer first stages, "
                        "which must exist and may not end a chain")
     package = commands.add_parser("package", help="write a chain file's lengths and inversions as a package")
