@@ -13,9 +13,10 @@ The block is a strip of about 770 x 154 um (5:1), with the eight tiles in one
 row in port order from west to east. All ingress pins (ing_*) are on the
 north edge, all egress pins (egr_*) on the south edge, and nothing is on the
 short edges. Port p's pins lie over (north) or under (south) tile p. clk,
-scan_clk, rst_n, test_mode and scan_en are at the middle of the north edge;
-scan_in[4p+c] is on the north edge and scan_out[4p+c] on the south edge, both
-in port p's column. Signal pins are on M5 and M7 and never above M7.
+scan_clk, rst_n, test_mode and scan_en are at the middle of the north edge.
+scan_in[4p+c] and scan_out[4p+c] are both on the north edge in port p's
+column, with one data pin between them. Signal pins are on M5 and M7 and
+never above M7.
 
 Data pins are placed bit plane first: within port p, bit b of byte j
 (ing_data[512p + 8j + b]) lies at position 64b + j from west to east. The
@@ -113,8 +114,15 @@ Every register of both levels is a scan flop with an inverting output
 (``SDFHx*``, QN only), so a chain inverts its data at every flop. A tile has
 four chains (``scan_in[3:0]`` to ``scan_out[3:0]``, shifted on ``clk``) and
 the top 32 (``scan_in[31:0]`` to ``scan_out[31:0]``, shifted on ``scan_clk``
-with ``test_mode`` and ``scan_en`` high). Chain 4p+c of the top passes
-through chain c of ``u_tile<p>``.
+with ``test_mode`` and ``scan_en`` high).
+
+Chain 4p+c of the top starts with chain c of ``u_tile<p>``, whose scan_in is
+wired to the top's scan_in[4p+c] as in the RTL. It continues through a
+quarter of port p's egress and responder registers in the south band, then
+through a quarter of port p's ingress and extractor registers in the north
+band, and ends at scan_out[4p+c]. The top's reset registers (the reset
+synchronizer and each port's reset register) open the ingress part of the
+chains whose scan_out pins are nearest to them.
 
 The chain file is plain text, one item a line, with fields separated by
 blanks. Lines starting with ``#`` are comments. Instance names are written

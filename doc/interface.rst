@@ -432,7 +432,7 @@ seg_delta.
    * - scan_out
      - out
      - 32
-     - south, port p's column
+     - north, port p's column
      - chain 4p+c output
    * - ing_valid, ing_ready
      - in, out
@@ -569,10 +569,10 @@ Scan
 
 Every register is a scan flop without asynchronous reset. A tile has four
 chains (scan_in[3:0] to scan_out[3:0]) of equal length. The top has 32
-chains: chain 4p+c runs from scan_in[4p+c] through a quarter of port p's
-ingress staging registers, chain c of tile p, and a quarter of port p's
-egress and responder registers, to scan_out[4p+c]. The top's shared
-registers are spread over the chains, and no chain ends on a synchronizer's
-first stage. In shift mode the chains shift on scan_clk with scan_en high.
+chains: chain 4p+c runs from scan_in[4p+c] through chain c of tile p, a
+quarter of port p's egress and responder registers, and a quarter of port
+p's ingress staging and extractor registers, to scan_out[4p+c]. The top's
+shared registers are spread over the chains, and no chain ends on a
+synchronizer's first stage. In shift mode the chains shift on scan_clk with scan_en high.
 Scan flops of ASAP7 have an inverting output, so a chain may invert its data:
 the hand-off file states the polarity of each chain.
