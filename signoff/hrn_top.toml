@@ -27,9 +27,9 @@ report = "build/signoff/hrn_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; each chain starts at its tile's scan_in as the RTL wires it, and the chains drive scan_out, which the RTL ties low"
 
 [[crossing]]
 scheme = "reset"
