@@ -1,0 +1,5 @@
+# steps that the layout scripts take through the layout tool's own commands; the scripts find
+# them in the environment
+export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+export WIRING_CHECK_HOOK := tools/hooks/wiring_check.tcl
+LAYOUT_HOOKS := $(ROUTED_REPAIR_HOOK) $(WIRING_CHECK_HOOK)

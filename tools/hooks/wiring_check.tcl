@@ -1,0 +1,2 @@
+# opens, dead ends and loops by metal alone
+check_wiring
