@@ -11,8 +11,10 @@ TILE_SOURCES ?= $(or $(call design_files,designs/hrn_tile.json),$(RTL_SOURCES))
 
 FLOW_SDC_hrn_tile := constraints/hrn_tile.func.sdc
 FLOW_SDC_hrn_top := constraints/hrn_top.func.sdc
+SHIFT_SDC_hrn_top := constraints/hrn_top.shift.sdc
 
 include tools/tools.mk
+include tools/hooks.mk
 
 .PHONY: synth-tile floorplan-tile place-tile abstract-tile synth-top floorplan-top place-top flow-ci FORCE
 synth-tile: $(TILE_DIR)/synth.v
@@ -30,9 +32,9 @@ route-tile: $(TILE_DIR)/final.odb
 eco-tile: $(TILE_DIR)/final.odb
 gds-tile: $(TILE_DIR)/final.gds
 cts-top: $(TOP_DIR)/cts.odb
-route-top: $(TOP_DIR)/final.odb
-eco-top: $(TOP_DIR)/final.odb
-gds-top: $(TOP_DIR)/final.gds
+route-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.timing.rpt
+eco-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.timing.rpt
+gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.timing.rpt
 flow-route: gds-tile gds-top
 
 # the top takes the routed tile's views; TILE_VIEW_SOURCE=placed gives an early top from the placed
@@ -114,13 +116,23 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_to
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call layout_recipe,hrn_top,cts)
 
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_top/route.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb $(TOP_FLOW) $(LATE_FLOW) $(LAYOUT_HOOKS) flow/hrn_top/route.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call layout_recipe,hrn_top,route)
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_top/eco.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
+# the top's hold repair and figures after routing are timed in both modes on the open OpenROAD
+# build's extraction, which agrees with sign-off's (tools/README.rst)
+$(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(TILE_DIR)/hrn_tile.lef flow/common/extract.tcl flow/common/settings.tcl
+	DEF=$(TOP_DIR)/$*.def SPEF=$@ MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef BUILD_DIR=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	taskset -c $(CPUS) openroad -no_init -exit flow/common/extract.tcl > $(TOP_DIR)/$*.extract.log 2>&1 || { tail -20 $(TOP_DIR)/$*.extract.log; exit 1; }
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) flow/hrn_top/eco.tcl flow/hrn_top/modes.tcl \
+	$(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
-	$(call layout_recipe,hrn_top,eco)
+	$(call layout_recipe,hrn_top,eco,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
+
+$(TOP_DIR)/final.timing.rpt: $(TOP_DIR)/final.spef flow/hrn_top/timing.tcl flow/hrn_top/modes.tcl $(TOP_FLOW) $(LATE_FLOW) $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)
+	$(call layout_recipe,hrn_top,timing,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
 
 # GDS by KLayout: every cell from its own GDS, the tile's too, and wires, vias and pins from the DEF
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)

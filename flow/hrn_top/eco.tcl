@@ -1,18 +1,28 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common report.tcl]
-read_libraries {slow fast} $tile_lefs $tile_views
+source [file join [file dirname [info script]] modes.tcl]
+
+# sign-off times hold at the typical corner as well
+set corners {slow typical fast}
+dict set tile_views typical $tile_dir/hrn_tile_typical.lib
+read_libraries $corners $tile_lefs $tile_views
 set ::clock_tree_built 1
-load_stage routed
-set_propagated_clock [all_clocks]
+load_timed_stage routed $build_dir/routed.spef $::env(SHIFT_SDC_FILE) $corners $tile_views
 set_routing_layers -signal M2-M7 -clock M4-M7
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# the routed design as sign-off reads it
+report_clock_skew
+report_port_registers clk
+report_hold_buffers
+report_scene_slacks routed
+report_stage_figures routed
 
 remove_fillers
 
 # placement kept the scan enable tree whole but moved its sinks after it was built, so some leaf nets
-# run far; sign-off read their slew 35% above this extraction, so they are held to 70% of the limit.
-# So are the nets of the hold delay chains, where sign-off found one at 410 ps. Every other net is
-# held for the repair, since that margin on all nets cost 47 ps of setup here.
+# run far; sign-off read their slew 35% above the layout tool's extraction, so they are held to 70%
+# of the limit. So are the nets of the hold delay chains, where sign-off found one at 410 ps. Every
+# other net is held for the repair, since that margin on all nets cost 47 ps of setup here.
 proc hold_chain_net {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} { return 1 }
@@ -31,6 +41,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 30
 foreach net $held { $net setDoNotTouch 0 }
+
+# hold in both modes at every corner; what is left after the route stage is a few ps at most, which
+# the smallest delay cell covers in finer steps than the two large ones
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 1 -setup_margin 8 -hold_missed_only
+report_hold_buffers
+report_scene_slacks repaired
+
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/final.drc.rpt
@@ -42,8 +60,5 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-check_wiring
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage_figures final
+source $::env(WIRING_CHECK_HOOK)
 save_stage final

@@ -24,9 +24,14 @@ estimate_parasitics -global_routing
 report_stage_figures global_route_repaired
 route_gate 0.05
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/routed.drc.rpt
-repair_routed_timing -setup_margin 12 -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/routed.drc.rpt]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/routed.drc.rpt]
+detailed_route {*}$route_args
+
+# repair rounds on the layout tool's own extraction; hold is repaired again in the ECO stage on the
+# parasitics that sign-off reads
+set repair_setup_margin 12
+set repair_hold_margin 2
+source $::env(ROUTED_REPAIR_HOOK)
 
 # the technology LEF carries no antenna rules, so this only confirms that nothing is left
 check_antennas
@@ -39,11 +44,5 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-check_wiring
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_clock_skew
-report_port_registers clk
-report_hold_buffers
-report_stage_figures routed
+source $::env(WIRING_CHECK_HOOK)
 save_stage routed

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+
+# the final design on its own extraction, both modes, as sign-off times it
+set corners {slow typical fast}
+dict set tile_views typical $tile_dir/hrn_tile_typical.lib
+read_libraries $corners $tile_lefs $tile_views
+set ::clock_tree_built 1
+load_timed_stage final $build_dir/final.spef $::env(SHIFT_SDC_FILE) $corners $tile_views
+
+report_clock_skew
+report_port_registers clk
+report_hold_buffers
+report_scene_slacks final
+report_stage_figures final
