@@ -3,11 +3,10 @@ source [file join [file dirname [info script]] .. common report.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
 # sign-off times hold at the typical corner as well
-set corners {slow typical fast}
 dict set tile_views typical $tile_dir/hrn_tile_typical.lib
-read_libraries $corners $tile_lefs $tile_views
 set ::clock_tree_built 1
-load_timed_stage routed $build_dir/routed.spef $::env(SHIFT_SDC_FILE) $corners $tile_views
+set modes [list func $sdc_file shift $::env(SHIFT_SDC_FILE)]
+load_timed_stage routed $build_dir/routed.spef $modes {fast typical slow} $tile_lefs $tile_views
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the routed design as sign-off reads it
@@ -42,10 +41,11 @@ global_route -start_incremental
 repair_design -slew_margin 30
 foreach net $held { $net setDoNotTouch 0 }
 
-# hold in both modes at every corner; what is left after the route stage is a few ps at most, which
-# the smallest delay cell covers in finer steps than the two large ones
+# hold in both modes at every corner; what the route stage leaves is under 10 ps, which the smallest
+# delay cell covers in finer steps than the two large ones. The margin of 1.5 ps covers the reroute
+# (0.6 ps) and a reference pin for the port delays that sign-off places up to 0.7 ps earlier at FF.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 1 -setup_margin 8 -hold_missed_only
+repair_timing -hold -hold_margin 1.5 -setup_margin 8 -hold_missed_only
 report_hold_buffers
 report_scene_slacks repaired
 

@@ -2,12 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common report.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
-# the final design on its own extraction, both modes, as sign-off times it
-set corners {slow typical fast}
+# the final design on its own extraction, both modes at every corner, as sign-off times it
 dict set tile_views typical $tile_dir/hrn_tile_typical.lib
-read_libraries $corners $tile_lefs $tile_views
 set ::clock_tree_built 1
-load_timed_stage final $build_dir/final.spef $::env(SHIFT_SDC_FILE) $corners $tile_views
+set modes [list func $sdc_file shift $::env(SHIFT_SDC_FILE)]
+load_timed_stage final $build_dir/final.spef $modes {fast typical slow} $tile_lefs $tile_views
 
 report_clock_skew
 report_port_registers clk
