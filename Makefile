@@ -129,10 +129,12 @@ $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(TILE_DIR)/hrn_tile.lef flow/common/extract
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) flow/hrn_top/eco.tcl flow/hrn_top/modes.tcl \
 	$(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
-	$(call layout_recipe,hrn_top,eco,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
+	$(call layout_recipe,hrn_top,eco,eco_repair,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
 
+# eco.log holds the whole ECO stage, repair and routing, then the final figures on final.spef
 $(TOP_DIR)/final.timing.rpt: $(TOP_DIR)/final.spef flow/hrn_top/timing.tcl flow/hrn_top/modes.tcl $(TOP_FLOW) $(LATE_FLOW) $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)
 	$(call layout_recipe,hrn_top,timing,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
+	cat $(TOP_DIR)/eco_repair.log $(TOP_DIR)/timing.log > $(TOP_DIR)/eco.log
 
 # GDS by KLayout: every cell from its own GDS, the tile's too, and wires, vias and pins from the DEF
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
