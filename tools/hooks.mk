@@ -2,4 +2,5 @@
 # them in the environment
 export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 export WIRING_CHECK_HOOK := tools/hooks/wiring_check.tcl
+export HOLD_REPAIR_HOOK := tools/hooks/hold_repair.tcl
 LAYOUT_HOOKS := $(ROUTED_REPAIR_HOOK) $(WIRING_CHECK_HOOK)
