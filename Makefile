@@ -126,7 +126,7 @@ $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(TILE_DIR)/hrn_tile.lef flow/common/extract
 	DEF=$(TOP_DIR)/$*.def SPEF=$@ MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef BUILD_DIR=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	taskset -c $(CPUS) openroad -no_init -exit flow/common/extract.tcl > $(TOP_DIR)/$*.extract.log 2>&1 || { tail -20 $(TOP_DIR)/$*.extract.log; exit 1; }
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) flow/hrn_top/eco.tcl flow/hrn_top/modes.tcl \
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) $(HOLD_REPAIR_HOOK) flow/hrn_top/eco.tcl flow/hrn_top/modes.tcl \
 	$(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
 	$(call layout_recipe,hrn_top,eco,eco_repair,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))

@@ -45,7 +45,9 @@ foreach net $held { $net setDoNotTouch 0 }
 # delay cell covers in finer steps than the two large ones. The margin of 1.5 ps covers the reroute
 # (0.6 ps) and a reference pin for the port delays that sign-off places up to 0.7 ps earlier at FF.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 1.5 -setup_margin 8 -hold_missed_only
+set hold_margin 1.5
+set setup_margin 8
+source $::env(HOLD_REPAIR_HOOK)
 report_hold_buffers
 report_scene_slacks repaired
 
