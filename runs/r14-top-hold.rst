@@ -183,8 +183,9 @@ Not run
 
 - Sign-off's whole run, and its ``clocks`` check, which judges the port registers' window; the
   window was read from the flow's own report only.
-- Equivalence of the final netlist, the scan shift simulation and the reset check on the new
-  layout. The ECO added only buffers and delay cells.
+- The reset check on the new layout. Equivalence of the final top netlist with the RTL
+  (``make equivalence-top``: EQUIVALENT, exit 0) and the scan shift simulation of the top
+  (``make check-scan-top``: 32 chains of 3,196 to 3,200 flops, CHECK PASS) were run on it.
 - The tile, which this change leaves as it is; its route and ECO scripts still call the layout
   tool's own commands.
 - The pending list was not edited. The row hrn_top:slack must be removed (sign-off fails on it
