@@ -183,9 +183,10 @@ Not run
 
 - Sign-off's whole run, and its ``clocks`` check, which judges the port registers' window; the
   window was read from the flow's own report only.
-- The reset check on the new layout. Equivalence of the final top netlist with the RTL
-  (``make equivalence-top``: EQUIVALENT, exit 0) and the scan shift simulation of the top
-  (``make check-scan-top``: 32 chains of 3,196 to 3,200 flops, CHECK PASS) were run on it.
+- Sign-off's gate-level and electrical checks on the new layout. The project's own checks of the
+  final top were run: equivalence with the RTL (``make equivalence-top``, EQUIVALENT, exit 0), the
+  scan shift simulation (``make check-scan-top``, 32 chains of 3,196 to 3,200 flops, CHECK PASS)
+  and the reset check (``make check-reset-x-top``, CHECK PASS).
 - The tile, which this change leaves as it is; its route and ECO scripts still call the layout
   tool's own commands.
 - The pending list was not edited. The row hrn_top:slack must be removed (sign-off fails on it
