@@ -533,6 +533,9 @@ package hrn_model_pkg;
     int response_wait_max;
     int response_bound;
 
+    // edges from each request's last ingress word to its response, in order
+    longint response_delay[$];
+
     function new(int port, hrn_port_model model);
       this.port = port;
       this.model = model;
@@ -631,6 +634,7 @@ package hrn_model_pkg;
         return;
       end
       expect_rsp = model.responses.pop_front();
+      response_delay.push_back(at_edge - expect_rsp.request_edge);
       if (verbose) begin
         string line;
         line = $sformatf("%s response command %0d tag %0d enable %0d limits %0d %0d status %0d counters", where(at_edge),

@@ -859,6 +859,37 @@ module hrn_tb;
     wait_drained();
     for (int p = 0; p < P; p++)
       check_reset_values(p, 5);
+
+    // The same read twice after a reset, each inside full words that leave the egress no free cycle, so
+    // that both responses need the gap request. Both must take equally long, the first after the reset too.
+    start_reset(2);
+    for (int p = 0; p < P; p++) begin
+      monitor[p].response_delay.delete();
+      for (int i = 0; i < 2; i++) begin
+        stream[p].set_segs(1, 1);
+        repeat (40)
+          add_packet(p, BYTES, 0);
+        stream[p].set_segs(2, 2);
+        add_request(p, 0, 6 + i);
+        add_packet(p, BYTES - CFG_BYTES, 0);
+        stream[p].set_segs(1, 1);
+        repeat (360)
+          add_packet(p, BYTES, 0);
+      end
+      stream[p].flush();
+    end
+    wait_released();
+    wait_drained();
+    for (int p = 0; p < P; p++) begin
+      if (monitor[p].response_delay.size() != 2)
+        fail($sformatf("port %0d: %0d responses to the two reads after the third reset", p,
+                       monitor[p].response_delay.size()));
+      else if (monitor[p].response_delay[0] != monitor[p].response_delay[1])
+        fail($sformatf("port %0d: the first read after a reset answered %0d edges after its word, the next %0d",
+                       p, monitor[p].response_delay[0], monitor[p].response_delay[1]));
+      else if (p == 0)
+        $display("reads behind full words answered %0d edges after their words", monitor[p].response_delay[0]);
+    end
   endtask
 
   task automatic test_limits();
@@ -1304,6 +1335,37 @@ module hrn_tb;
     end
   endtask
 
+  // A held residue of r bytes, then one 64-byte packet at +(64 - r), which fills the window exactly and
+  // leaves a whole word as the residue. That word leaves in an idle cycle, and the short word after it
+  // must again wait in the upper half for the word right behind. The short-word rule applies.
+  task automatic packing_exact_fill(int count);
+    for (int p = 0; p < P; p++) begin
+      hrn_random r;
+      r = rng[p];
+      monitor[p].check_partial = 1;
+      for (int i = 0; i < count; i++) begin
+        int residue;
+        byte unsigned bytes[$];
+        stream[p].gap(2);
+        residue = r.range(BYTES - DELTA_LIMIT, BYTES - 1);
+        short_word(p, residue);
+        random_bytes(r, BYTES, bytes);
+        stream[p].set_segs(1, 1);
+        stream[p].packet(bytes, BYTES - residue);
+        stream[p].gap(1);
+        short_word(p, r.range(1, BYTES - 1));
+        stream[p].set_segs(1, 3);
+        add_packet(p, r.range(1, 60), 0);
+        stream[p].flush();
+      end
+    end
+    wait_drained();
+    for (int p = 0; p < P; p++) begin
+      $display("port %0d: %0d short words checked", p, monitor[p].partial_words);
+      monitor[p].check_partial = 0;
+    end
+  endtask
+
   // a packet of the given egress size, 0 for one removed whole
   function automatic void plan_size(hrn_random r, int size, ref int length[$], ref int code[$]);
     if (size == 0) begin
@@ -1593,6 +1655,8 @@ module hrn_tb;
     packing_bursts(30);
     $display("edge %0d: gap first", edges);
     packing_gap_first(40);
+    $display("edge %0d: exact fill", edges);
+    packing_exact_fill(30);
     $display("edge %0d: growth", edges);
     packing_growth(200, 3);
     packing_growth(200, SEGS);
