@@ -241,6 +241,10 @@ the pending response as soon as the tile has offered no word for 32
 consecutive cycles with out_ready high, because by then every byte sent ahead
 of the held packet has left the tile.
 
+Behind any other packet that a start has cut, a pending response may take
+such a cycle too, or wait for the next packet end. Which of the two it does
+is left to the design.
+
 Counters
 ~~~~~~~~
 
@@ -317,7 +321,8 @@ egress word and the port's egress stream is between packets. If no such cycle
 comes within 256 cycles of the response being complete, it raises
 rsp_gap_req. The tile then closes its output word after the next packet end
 and leaves the following cycle free, and the responder sends the response in
-it.
+it. The time from a request to its complete response is not specified, so
+the packet after which the response comes is left to the design.
 
 Reset
 -----

@@ -580,6 +580,8 @@ package hrn_model_pkg;
       int next_first;
       int used;
       n = valid_run(w);
+      if (n == 0)
+        fail($sformatf("%s egress word without segments", where(at_edge)));
       if (w.seg_valid != SEGS'((1 << n) - 1))
         fail($sformatf("%s seg_valid %b is not a run from slot 0", where(at_edge), w.seg_valid));
       next_first = 0;

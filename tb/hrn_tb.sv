@@ -114,7 +114,7 @@ module hrn_tb;
   bit watch_ready = 0;
   int ready_low[P];
 
-  // +trace=N prints port N's handshakes every cycle
+  // +trace=N prints port N's handshakes every cycle, +trace=8 those of every port
   int trace_port = -1;
 
   // packets that must count, and responses seen
@@ -291,8 +291,8 @@ module hrn_tb;
         ready_low[p]++;
       end
 
-      if (p == trace_port)
-        $display("trace edge %0d: in %b%b %s| out %b%b %s", e, ing_valid[p], ing_ready[p], word_text(driven[p]),
+      if (p == trace_port || trace_port == P)
+        $display("trace port %0d edge %0d: in %b%b %s| out %b%b %s", p, e, ing_valid[p], ing_ready[p], word_text(driven[p]),
                  egr_valid[p], egr_ready[p], egr_valid[p] ? word_text(egress_word(p)) : "");
 
       // ingress
@@ -1645,6 +1645,59 @@ module hrn_tb;
     wait_drained();
   endtask
 
+  // Reads behind traffic that keeps the egress busy, in which every other cycle a segment that would be the
+  // fifth of its output word moves to the next one and has to issue its gap first: the jump's target at
+  // slots 0 to 3, or the segment after a target at slot 2. Each read sits at three phases of that pattern,
+  // so that the gap request also comes in the cycle between the gap and the data.
+  task automatic packing_jump_gaps();
+    for (int p = 0; p < P; p++) begin
+      byte unsigned bytes[$];
+      stream[p].set_segs(SEGS, SEGS);
+      for (int shape = 0; shape < 5; shape++) begin
+        int target;
+        int ahead;
+        int tail;
+        target = shape < 4 ? shape : 2;
+        ahead = shape < 4 ? 0 : 5;
+        tail = ahead + DELTA_LIMIT + 30 - BYTES;
+        for (int phase = 0; phase < 3; phase++) begin
+          stream[p].gap(8);
+          add_request(p, 0, 160 + 3 * shape + phase);
+          stream[p].flush();
+          repeat (phase) begin
+            add_packet(p, BYTES, 0);
+            stream[p].flush();
+          end
+
+          // The tail of the grown packet, then words that leave 4 - target segments beyond the word
+          // boundary, and the word with the jump.
+          add_packet(p, tail, 0);
+          stream[p].flush();
+          repeat (100) begin
+            if (target == 0) begin
+              add_packet(p, BYTES - tail + 5, 0);
+              repeat (SEGS - 1)
+                add_packet(p, 1, 0);
+            end else begin
+              add_packet(p, BYTES - tail, 0);
+              repeat (SEGS - target)
+                add_packet(p, 1, 0);
+            end
+            stream[p].flush();
+            repeat (target)
+              add_packet(p, 1, 0);
+            if (ahead > 0)
+              add_packet(p, ahead, 0);
+            random_bytes(rng[p], 30, bytes);
+            stream[p].packet(bytes, DELTA_LIMIT);
+            stream[p].flush();
+          end
+        end
+      end
+    end
+    wait_drained();
+  endtask
+
   task automatic test_packing();
     preamble();
     $display("edge %0d: flow without growth", edges);
@@ -1668,6 +1721,8 @@ module hrn_tb;
     packing_busy(350);
     $display("edge %0d: reads behind busy egress", edges);
     packing_gaps(6, 300);
+    $display("edge %0d: reads behind jumps with the gap first", edges);
+    packing_jump_gaps();
   endtask
 
   // verdict
