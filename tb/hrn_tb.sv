@@ -1645,10 +1645,10 @@ module hrn_tb;
     wait_drained();
   endtask
 
-  // Reads behind traffic that keeps the egress busy, in which every other cycle a segment that would be the
-  // fifth of its output word moves to the next one and has to issue its gap first: the jump's target at
-  // slots 0 to 3, or the segment after a target at slot 2. Each read sits at three phases of that pattern,
-  // so that the gap request also comes in the cycle between the gap and the data.
+  // Reads behind traffic that keeps the egress busy, in which every second word holds a segment that would
+  // be the fifth of its output word, moves to the next one and has to issue its gap first: the jump's target
+  // at slots 0 to 3, or the segment after a target at slot 2. Each read sits at three phases of that
+  // pattern, so that the gap request also comes in the cycle between the gap and the data.
   task automatic packing_jump_gaps();
     for (int p = 0; p < P; p++) begin
       byte unsigned bytes[$];
