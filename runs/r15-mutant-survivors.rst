@@ -12,7 +12,8 @@ build/, once as its line reads and, where the line stands for several
 unrolled compares, once for each of them. The copy puts each change into
 the drawn instance only (tile 0 for the tile's draw, port 1, tile 2 or tile
 4 for the top's) and selects it with a plusarg. The bench ran on it in
-Verilator (the error lines below), and the probes in the simulator.
+Verilator (the error lines below). The probes ran in the simulator, on
+copies with the change in every instance.
 
 Survivors
 ---------
@@ -231,7 +232,7 @@ The twelve bench runs on the design took 8.4 s before and 9.7 s after in
 Verilator, one run at a time on one core (test=reset 0.13 to 0.58 s,
 test=packing 3.4 to 4.9 s; runs vary by about 0.2 s). test=packing now ends
 near edge 12,500 of its 30,000. All twelve runs also pass in the simulator,
-which took 17 to 113 s a run.
+which took 15 to 113 s a run.
 
 Left: the tile's three survivors stay, 90 as a long counter and 95 and 103
 without effect at the ports, and the top's 25, whose only effect is a
