@@ -533,6 +533,9 @@ package hrn_model_pkg;
     int response_wait_max;
     int response_bound;
 
+    // edges from each request's last ingress word to its response, in order
+    longint response_delay[$];
+
     function new(int port, hrn_port_model model);
       this.port = port;
       this.model = model;
@@ -577,6 +580,8 @@ package hrn_model_pkg;
       int next_first;
       int used;
       n = valid_run(w);
+      if (n == 0)
+        fail($sformatf("%s egress word without segments", where(at_edge)));
       if (w.seg_valid != SEGS'((1 << n) - 1))
         fail($sformatf("%s seg_valid %b is not a run from slot 0", where(at_edge), w.seg_valid));
       next_first = 0;
@@ -631,6 +636,7 @@ package hrn_model_pkg;
         return;
       end
       expect_rsp = model.responses.pop_front();
+      response_delay.push_back(at_edge - expect_rsp.request_edge);
       if (verbose) begin
         string line;
         line = $sformatf("%s response command %0d tag %0d enable %0d limits %0d %0d status %0d counters", where(at_edge),
