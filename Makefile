@@ -121,7 +121,12 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call layout_recipe,hrn_top,route)
 
 # the top's hold repair and figures after routing are timed in both modes on the open OpenROAD
-# build's extraction, which agrees with sign-off's (tools/README.rst)
+# build's extraction, which agrees with sign-off's (tools/README.rst); the hand-off's parasitics of
+# both levels come from it too
+$(TILE_DIR)/%.spef: $(TILE_DIR)/%.odb flow/common/extract.tcl flow/common/settings.tcl
+	DEF=$(TILE_DIR)/$*.def SPEF=$@ BUILD_DIR=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	taskset -c $(CPUS) openroad -no_init -exit flow/common/extract.tcl > $(TILE_DIR)/$*.extract.log 2>&1 || { tail -20 $(TILE_DIR)/$*.extract.log; exit 1; }
+
 $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(TILE_DIR)/hrn_tile.lef flow/common/extract.tcl flow/common/settings.tcl
 	DEF=$(TOP_DIR)/$*.def SPEF=$@ MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef BUILD_DIR=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	taskset -c $(CPUS) openroad -no_init -exit flow/common/extract.tcl > $(TOP_DIR)/$*.extract.log 2>&1 || { tail -20 $(TOP_DIR)/$*.extract.log; exit 1; }
@@ -159,13 +164,15 @@ handoff-tile: $(TILE_DIR)/handoff/hrn_tile.v
 handoff-top: $(TOP_DIR)/handoff/hrn_top.v
 handoff: handoff-tile handoff-top
 
-$(TILE_DIR)/handoff/hrn_tile.v: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(TILE_VIEWS) flow/hrn_tile/handoff.tcl
+$(TILE_DIR)/handoff/hrn_tile.v: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(TILE_DIR)/final.spef $(TILE_VIEWS) flow/hrn_tile/handoff.tcl
 	$(call layout_recipe,hrn_tile,handoff,,FINAL_DB=$(TILE_DIR)/final.odb)
 	cp constraints/hrn_tile.func.sdc constraints/hrn_tile.shift.sdc $(TILE_DIR)/final.gds $(TILE_VIEWS) $(TILE_DIR)/handoff/
+	cp $(TILE_DIR)/final.spef $(TILE_DIR)/handoff/hrn_tile.spef
 
-$(TOP_DIR)/handoff/hrn_top.v: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds flow/hrn_top/handoff.tcl
+$(TOP_DIR)/handoff/hrn_top.v: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef flow/hrn_top/handoff.tcl
 	$(call layout_recipe,hrn_top,handoff,,FINAL_DB=$(TOP_DIR)/final.odb)
-	cp constraints/hrn_top.func.sdc constraints/hrn_top.shift.sdc $(TOP_DIR)/final.gds $(TOP_DIR)/handoff/
+	cp constraints/hrn_top.func.sdc constraints/hrn_top.shift.sdc $(TOP_DIR)/final.gds $(TOP_DIR)/bumps.csv $(TOP_DIR)/handoff/
+	cp $(TOP_DIR)/final.spef $(TOP_DIR)/handoff/hrn_top.spef
 
 # congestion pictures of the placed levels, from their DEF, by the open OpenROAD build
 $(TILE_DIR)/congestion.png: $(TILE_DIR)/placed.odb flow/common/picture.tcl
