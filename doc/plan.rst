@@ -287,23 +287,65 @@ Power grid and IR drop
 ----------------------
 
 Supply comes only from bumps over the block, on a 50 um pitch, VDD and VSS
-alternating in a checkerboard and landing on M9. A die of about 765 x 153 um
-holds 15 columns by 3 rows of bumps, 45 sites. The top's grid has M9 bump
-pads and vertical straps, M8 horizontal straps, and M7 vertical straps that
-join each tile's M6 strap pins through via arrays. Each tile's grid runs from
-its M6 strap pins through M5 straps to the M1 and M2 rails. Every strap
-crossing on a heavy path gets a full via array, since the pre-tape-out
-checklist for placement, routing, drive and IO asks for as many vias as the
-area allows where current is heavy (section 3, drive and load checks).
+alternating in a checkerboard and landing on M9. The die (769.6 x 154.2 um)
+holds 15 columns by 3 rows of bumps, 45 sites, centred on the die. A site is
+VDD where its column and row numbers add up to an even number, so VDD has 23
+sites, among them all four corners, and VSS has 22. Each bump lands on the M9
+straps of its net under a 30 um square. The bumps are the block's supply
+pins, and sign-off feeds each rail there. The flow writes the bump map
+(``bumps.csv``) beside the top's layout.
 
 The limit is a static drop of 3% per rail at 1.25 times the virus power.
 Static drop scales with current, so that is 2.4% at the virus power that is
 simulated. The levels' drops add, and the budget is split as 1.8% for the top
 (bump to tile pin, and the top's own cells) and 0.6% for the tile (tile pin
-to cell). Sign-off feeds each rail at the points under each bump's M9 pad.
-The hot spots are expected over the shifters, in tile centres between bump
-rows. They are cleared by straps and vias on the tracks that the bit-plane
-layout leaves free, and by spreading clock buffers.
+to cell).
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Joined to
+   * - M1, M2
+     - rails on every row of the bands
+     - M5 by via stacks
+   * - M5
+     - VDD and VSS pairs of 0.12 um every 4.32 um, in the bands
+     - M6
+   * - M6
+     - VDD and VSS pairs of 0.288 um every 4.32 um, in the bands
+     - M7
+   * - M7
+     - 0.544 um, VDD and VSS alternating every 2.16 um, over the whole die
+     - each tile's M6 strap pins and the band M6 straps, by via arrays
+   * - M8
+     - 2 um, VDD and VSS alternating every 3 um
+     - M7 and M9 at every crossing
+   * - M9
+     - 2 um, VDD and VSS alternating every 3 um; beyond the landings of the
+       end bump columns every strap is VSS
+     - the bumps
+
+M8 and M9 carry nothing but power, so both are drawn at the deck's largest
+width (2 um) and smallest spacing for wide metal (1 um). The block draws about
+6 W/mm2 under the virus (729 mW at RTL freeze), and the drop at the first
+layout accrued mostly on M9 and M8, on the way from the farthest cells to a
+single 8 um pad on one strap (run r11). The mesh and the 30 um landings feed
+each rail over many straps. The end columns' corner bumps are VDD, so VSS
+reaches the die's ends only from the middle row. The straps beyond those
+landings therefore all carry VSS. Every strap crossing gets a full via array,
+since the pre-tape-out checklist for placement, routing, drive and IO asks for
+as many vias as the area allows where current is heavy (section 3, drive and
+load checks).
+
+Each tile's grid runs from its M6 strap pins through M5 straps to the M1 and
+M2 rails. The tile's hot spots are expected over the shifters, in tile
+centres between bump rows. They are cleared by straps and vias on the tracks
+that the bit-plane layout leaves free, and by spreading cells and clock
+buffers. The band straps stay at the tile's density, because the clock tree
+and the reset tree run through the bands on M4 to M6, and denser band straps
+detoured them (run r10).
 
 Scan
 ----
@@ -311,11 +353,13 @@ Scan
 Every register is a scan flop without asynchronous reset. Plain flops are
 swapped for scan flops after the floorplan, and the chains are stitched by
 location after the first global placement. Each tile has four chains of equal
-length; the top has 32 chains, chain 4p+c through a quarter of port p's
-ingress staging registers, chain c of tile p and a quarter of port p's egress
-and responder registers. All chains lie within 5% of each other in length,
-and none ends on a synchronizer's first stage. Every clock gate's test enable
-is scan_en.
+length. The top has 32 chains. Chain 4p+c starts at scan_in[4p+c] and enters
+chain c of tile p first, so that each tile's scan_in stays tied to a top
+port as in the RTL. It then passes through a quarter of port p's egress and
+responder registers and a quarter of port p's ingress and extractor
+registers, and ends at scan_out[4p+c] on the north edge over tile p. All
+chains lie within 5% of each other in length, and none ends on a
+synchronizer's first stage. Every clock gate's test enable is scan_en.
 
 Power virus
 -----------
