@@ -1,10 +1,6 @@
 include = "signoff/hrn_top.limits.toml"
 design = "design.json"
 
-# the timing audit of the whole top (4,900 ports, eight tiles by their views) ran past the default
-# time-out of 60 minutes
-patience = 8
-
 [files]
 synth = "build/hrn_top/synth.v"
 def = "build/hrn_top/final.def"
