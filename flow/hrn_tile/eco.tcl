@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 load_stage routed
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6
+pad_data_inverters
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # placement kept the scan enable tree whole but moved its sinks after it was built, so some leaf nets

@@ -6,6 +6,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # room for buffers and the tree above the 62% of cells
 set density 0.70
+pad_data_inverters
 global_placement -density $density
 
 # chains and the scan enable tree follow the first placement, then the cells settle around them;

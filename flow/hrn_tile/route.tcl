@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6
+pad_data_inverters
 
 # global route stops on overflow, since global_route is not given -allow_congestion
 global_route -congestion_report_file $build_dir/routed.congestion.rpt
