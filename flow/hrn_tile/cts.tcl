@@ -7,8 +7,8 @@ pad_data_inverters
 
 # the tree runs on M5 and above, whose resistance is far below the platform's default for clocks;
 # LVT buffers keep the insertion delay near 200 ps, so the 5% derates take less of the period.
-# Leaves drive 32 registers at most: two leaves of 50 that shared a VDD rail point drew the
-# tile's worst static drop.
+# Leaves drive 32 registers at most, which takes a third off a full leaf's current: two leaves of
+# 33 and 46 registers, one above the other, drew the tile's worst drop from their shared VDD rail.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 32 -max_skew 30
