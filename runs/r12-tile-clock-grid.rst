@@ -67,15 +67,20 @@ between them (70.1, 47.3 um). The tree's leaves now drive 32 registers at
 most, which takes about a third off a full leaf buffer's current, for 398 clock
 buffers instead of 310 (r2). VDD then passes (4.05 mV, at the root buffer),
 but VSS fails by 0.08 mV at the north edge: 4.28 mV (0.611%) at ``input3387``
-(73.3, 122.0 um), among the 641 buffers of the data inputs, 109 of them in the
+(73.3, 122.0 um), among the 641 input buffers, 109 of them in the
 top row and 418 in the top five. In r1 the same edge read at most 3.9 mV, so
 the figure there moves with each placement.
 
-One more trial padded the input buffers by four sites as well. It spread them
-to 46 in the top row, but moved the decoder's logic away from the north edge:
-global route read -43.2 ps, and -36.8 ps after repair, on S1 to S2 (``s1[93]``
-into ``u_decoder.s2_end_sum[35]``), so the route stage's gate stopped it. It
-was not kept, and the VSS drop at the input buffers stays open.
+A trial padded the input buffers by four sites as well. It spread them to 46
+in the top row, but moved the decoder's logic away from the north edge: global
+route read -43.2 ps, and -36.8 ps after repair, on S1 to S2 (``s1[93]`` into
+``u_decoder.s2_end_sum[35]``), so the route stage's gate stopped it. With one
+site, placement read +6.5 ps, the tree +14.1 ps and global route +1.7 ps after
+repair, but the routed tile missed hold by 1.1 ps in the flow (+7.1 ps setup),
+and sign-off read r2's worst hold 4.9 ps below the flow's, so it was
+not taken to sign-off. The VSS drop at the input buffers stays open; the next
+step is a hold repair in the ECO stage on that placement, or straps over the
+top rows judged at global route.
 
 Results
 -------
@@ -110,7 +115,7 @@ the stage logs. r1 is the layout of commit be4f47d, r2 that of 2e609bc.
    * - Router DRC, routing and drc checks
      - 0, pass (r10)
      - 0, pass
-     - 0, routing pass, drc still running at the time of writing
+     - 0, pass (drc on 36 of 117 windows)
    * - Setup at SS, flow: placed, tree, global route repaired, routed (ps)
      - +21.2, +10.9, -8.4, +1.9
      - +18.3, +2.4, 0.0, +4.8
