@@ -7,8 +7,8 @@ unchanged. The starting point is the layout of r06 and r10 (sign-off setup
 +8.9 ps at SS, VSS drop 0.656%), rerun with ``--only slack,ir`` into
 ``build/so-base`` to read its paths and maps.
 
-Setup: the cause
-----------------
+Setup margin
+------------
 
 All but six of the tile's 9,594 registers sit behind one of its 16 clock
 gates, and the tree builder hangs every gate from the same level of the tree,
@@ -47,8 +47,8 @@ passes with +24.0 ps, on a shorter data path. Hold pays for the early S1:
 repair adds more hold buffers, 3.5% of the cell area against 1.8%, within the
 7% limit.
 
-IR drop: the cause
-------------------
+Static drop
+-----------
 
 Sign-off's worst VSS point in the layout of r10 (4.59 mV) lies in a cluster of
 about 45 INVx2 cells within 3 um, the inverters that the S3 data flops
