@@ -48,7 +48,7 @@ STAMP = mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_NOTE)'
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 COMMON_FLOW := flow/common/settings.tcl flow/common/scan.tcl
-LATE_FLOW := flow/common/report.tcl
+LATE_FLOW := flow/common/report.tcl $(CLOCK_ARRIVAL_HOOK)
 TILE_FLOW := $(COMMON_FLOW) flow/hrn_tile/setup.tcl flow/hrn_tile/scan.tcl
 TOP_FLOW := $(COMMON_FLOW) flow/hrn_top/setup.tcl flow/hrn_top/scan.tcl
 TILE_VIEWS := $(TILE_DIR)/hrn_tile.lef $(TILE_DIR)/hrn_tile_slow.lib $(TILE_DIR)/hrn_tile_typical.lib $(TILE_DIR)/hrn_tile_fast.lib
@@ -72,15 +72,15 @@ $(TILE_DIR)/placed.odb: $(TILE_DIR)/place.stamp
 	$(call layout_recipe,hrn_tile,place)
 	grep -E "^placed:|GRT-9011" $(TILE_DIR)/place.log
 
-$(TILE_DIR)/cts.stamp: $(TILE_DIR)/placed.odb $(TILE_FLOW) $(LATE_FLOW) flow/hrn_tile/cts.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/placed.odb $(TILE_FLOW) $(LATE_FLOW) $(CLOCK_TREE_HOOK) flow/hrn_tile/cts.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
 	$(call layout_recipe,hrn_tile,cts)
 
-$(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb $(TILE_FLOW) $(LATE_FLOW) flow/hrn_tile/route.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
+$(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb $(TILE_FLOW) $(LATE_FLOW) $(LAYOUT_HOOKS) flow/hrn_tile/route.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/route.stamp
 	$(call layout_recipe,hrn_tile,route)
 
-$(TILE_DIR)/eco.stamp: $(TILE_DIR)/routed.odb $(TILE_FLOW) $(LATE_FLOW) flow/hrn_tile/eco.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/routed.odb $(TILE_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) flow/hrn_tile/eco.tcl $(FLOW_SDC_hrn_tile) FORCE ; @$(STAMP)
 $(TILE_DIR)/final.odb: $(TILE_DIR)/eco.stamp
 	$(call layout_recipe,hrn_tile,eco)
 
@@ -112,7 +112,7 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call layout_recipe,hrn_top,place)
 	grep -E "^placed:|GRT-9011" $(TOP_DIR)/place.log
 
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_FLOW) $(LATE_FLOW) flow/hrn_top/cts.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TOP_FLOW) $(LATE_FLOW) $(CLOCK_TREE_HOOK) flow/hrn_top/cts.tcl $(FLOW_SDC_hrn_top) FORCE ; @$(STAMP)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call layout_recipe,hrn_top,cts)
 

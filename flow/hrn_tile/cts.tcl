@@ -10,8 +10,10 @@ pad_data_inverters
 # Leaves drive 32 registers at most, which takes a third off a full leaf's current: two leaves of
 # 33 and 46 registers, one above the other, drew the tile's worst drop from their shared VDD rail.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 32 -max_skew 30
+set tree_options {-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    -sink_clustering_enable -sink_clustering_size 32}
+set tree_skew 30
+source $::env(CLOCK_TREE_HOOK)
 set_propagated_clock [all_clocks]
 
 # planned skew: every pipeline register sits behind a clock gate, and each gate drives its own

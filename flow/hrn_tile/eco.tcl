@@ -27,7 +27,7 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-check_wiring
+source $::env(WIRING_CHECK_HOOK)
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage_figures final

@@ -21,9 +21,11 @@ estimate_parasitics -global_routing
 report_stage_figures global_route_repaired
 route_gate 0.05
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build_dir/routed.drc.rpt
-repair_routed_timing -setup_margin 4 -hold_margin 3 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build_dir/routed.drc.rpt]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build_dir/routed.drc.rpt]
+detailed_route {*}$route_args
+set repair_setup_margin 4
+set repair_hold_margin 3
+source $::env(ROUTED_REPAIR_HOOK)
 
 # the technology LEF carries no antenna rules, so this only confirms that nothing is left
 check_antennas
@@ -36,7 +38,7 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement
-check_wiring
+source $::env(WIRING_CHECK_HOOK)
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_skew

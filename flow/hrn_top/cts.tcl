@@ -7,8 +7,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the tree runs on M5 and above, whose resistance is far below the platform's default for clocks;
 # LVT buffers keep the insertion delay near 200 ps, so the 5% derates take less of the period
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -max_skew 30
+set tree_options {-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    -sink_clustering_enable}
+set tree_skew 30
+source $::env(CLOCK_TREE_HOOK)
 set_propagated_clock [all_clocks]
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
