@@ -67,10 +67,22 @@ Power
 -----
 
 Supply comes only from bumps over the block, on a 50 um pitch, VDD and VSS
-alternating in a checkerboard and landing on M9 pads: 15 columns by 3 rows.
-M8 and M9 carry power only. The block's share of the static IR drop is 1.8%
-at the top and 0.6% in a tile at the power virus's power, which is 3% per
-rail at 1.25 times that power.
+alternating in a checkerboard: 15 columns by 3 rows, 45 sites. Site CcRr
+(column c from west, row r from south) stands at x = 34.804 + 50c um and
+y = 27.220 + 50r um from the die's lower left corner, and is VDD where c + r
+is even (23 sites, all four corners among them) and VSS where it is odd (22
+sites). Each bump lands on the 2 um M9 straps of its net under a 30 um square
+(four or five straps), which form the block's supply pins; ``bumps.csv`` in
+the top's hand-off lists every site with its net, centre and straps. M8 and
+M9 carry power only, as meshes of 2 um straps 1 um apart, so the chip's own
+grid must not route over the block on those layers.
+
+Under the power virus the block draws 729 mW at the typical corner (74.3 mW
+in each tile), about 1.04 A on each rail at 0.7 V, or 45 to 47 mA a bump.
+The static drop is shared out as 1.8% for the top (bump to tile pin and the
+top's own cells) and 0.6% for a tile at the virus power, which is 3% per
+rail at 1.25 times that power. The bumps must hold the supply at that point;
+the drop in the package and the chip's bump array comes on top.
 
 Hand-off views
 --------------
@@ -98,8 +110,12 @@ the chain files.
      - ``<level>.v``, ``<level>.pg.v``
      - both
    * - SPEF
-     - ``<level>.spef``, from the layout's extraction rules
+     - ``<level>.spef``, extracted by the open OpenROAD build with the kit's
+       rules and cut resistances, as sign-off extracts
      - both
+   * - Bump map
+     - ``bumps.csv``
+     - hrn_top
    * - SDC, func and shift
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - both
