@@ -2,14 +2,14 @@ source $::env(CLOCK_ARRIVAL_HOOK)
 
 # clock arrival of the registers on port paths against the mean of all registers, per corner
 proc report_port_registers {clock} {
-    set arrivals [register_clock_arrivals $clock]
+    set arrivals [clock_sink_arrivals $clock]
     set inputs [lsearch -all -inline -not [all_inputs -no_clocks] [get_ports scan_en]]
     set ends [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]]
     set names [lsort -unique [lmap pin $ends { get_full_name [get_cells -of_objects $pin] }]]
     dict for {corner pins} $arrivals {
         set by_name [dict create]
         dict for {pin time} $pins { dict set by_name [get_full_name [get_cells -of_objects $pin]] $time }
-        set mean [mean_clock_arrival $pins]
+        set mean [mean_sink_arrival $pins]
         set low 1e9
         set high -1e9
         set count 0
