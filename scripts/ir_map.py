@@ -168,19 +168,21 @@ def main():
     parser.add_argument("--rail", action="append")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--scale-mv", type=float)
+    parser.add_argument("--volts", type=float, help="supply voltage, where IR_DIR holds no sign-off script")
+    parser.add_argument("--suffix", default="", help="added to each picture's name")
     args = parser.parse_args()
 
     status = 0
     for rail in args.rail or ["VDD", "VSS"]:
         try:
-            volts = supply_volts(f"{args.ir_dir}/{rail}.tcl")
+            volts = args.volts if args.volts else supply_volts(f"{args.ir_dir}/{rail}.tcl")
             points = read_points(f"{args.ir_dir}/{rail}.voltage.csv", volts if rail == "VDD" else 0.0)
         except (OSError, ValueError) as error:
             print(f"FAIL {args.level} {rail}: {error}")
             status = 1
             continue
         canvas, (left, right, bottom, top), peak, top_mv = draw(points, rail, args.width, args.scale_mv)
-        path = f"{args.out_dir}/{args.level}_{rail}_ir.png"
+        path = f"{args.out_dir}/{args.level}_{rail}_ir{args.suffix}.png"
         write_png(path, canvas)
         print(f"{path}: {args.level} {rail} static drop over ({left:.1f}, {bottom:.1f}) to ({right:.1f}, {top:.1f}) um, "
               f"scale 0 to {top_mv:.2f} mV ({100 * top_mv / 1000 / volts:.3f}% of {volts:g} V), "

@@ -50,6 +50,7 @@ def main():
     parser.add_argument('--supply', type=float, required=True, help='rail voltage at the feed')
     parser.add_argument('--work', default='.')
     parser.add_argument('--from-layer', help='start at the worst load on this layer (M6: a hardened block\'s pins)')
+    parser.add_argument('--voltages', help='also write every load node\'s voltage to this file, as sign-off writes its pins\'')
     args = parser.parse_args()
 
     voltages = solve(args.deck, args.work)
@@ -70,6 +71,14 @@ def main():
 
     def drop(node):
         return abs(voltages[node] - args.supply)
+
+    if args.voltages:
+        with open(args.voltages, 'w') as table:
+            table.write('Instance,Terminal,Layer,X location,Y location,Voltage\n')
+            for node in sorted(loads):
+                if node in voltages:
+                    layer, x, y = place(node)
+                    table.write('%s,,%s,%.4f,%.4f,%.6f\n' % (node, layer, x, y, voltages[node]))
 
     nodes = [n for n in loads if n in voltages and (not args.from_layer or place(n)[0] == args.from_layer.upper())]
     if not nodes:

@@ -73,8 +73,9 @@ check-reset-x-tile: $(RESET_X_MODELS)
 check-reset-x-top: $(RESET_X_MODELS)
 	$(call reset_x_run,$(RESET_X_TOP_DIR),hrn_top_reset_x_tb,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) tests/reset_x/hrn_top_reset_x_tb.sv)
 
-# drop along the worst path, layer by layer, on each level's network at sign-off's virus power;
-# the networks are the layout tool's, so the totals differ a little from sign-off's
+# drop along the worst path, layer by layer, on each level's network at sign-off's virus power, and a
+# map of the top from the same network, the tiles' pins included; the networks are the layout tool's,
+# so the totals differ a little from sign-off's
 IR_PATH_DIR ?= $(OWN_CHECKS_DIR)/ir-path
 IR_SUPPLY ?= 0.7
 IR_PATH_TILE_POWER = $(shell python3 -c 'import json; print(json.load(open("$(IR_SIGNOFF_DIR)/hrn_tile/report.json"))["figures"]["power_mw"] / 1000)')
@@ -90,7 +91,9 @@ ir-path:
 	MACRO_POWER="hrn_tile $(IR_PATH_TILE_POWER)" $(LAYOUT) scripts/ir_network.tcl > $(IR_PATH_DIR)/hrn_top/network.log 2>&1
 	{ for level in hrn_tile hrn_top; do for rail in VDD VSS; do \
 		supply=$$(test $$rail = VDD && echo $(IR_SUPPLY) || echo 0); \
-		echo "$$level $$rail"; python3 scripts/ir_path.py $(IR_PATH_DIR)/$$level/$$rail.sp --supply $$supply --work $(IR_PATH_DIR)/$$level || exit 1; \
+		echo "$$level $$rail"; python3 scripts/ir_path.py $(IR_PATH_DIR)/$$level/$$rail.sp --supply $$supply --work $(IR_PATH_DIR)/$$level \
+			--voltages $(IR_PATH_DIR)/$$level/$$rail.voltage.csv || exit 1; \
 		if test $$level = hrn_top; then echo "$$level $$rail, from a tile pin"; \
 		python3 scripts/ir_path.py $(IR_PATH_DIR)/$$level/$$rail.sp --supply $$supply --work $(IR_PATH_DIR)/$$level --from-layer M6 || exit 1; fi; \
-	done; done; } > $(IR_PATH_DIR)/paths.txt; status=$$?; cat $(IR_PATH_DIR)/paths.txt; exit $$status
+	done; done; } > $(IR_PATH_DIR)/paths.txt; status=$$?; cat $(IR_PATH_DIR)/paths.txt; test $$status -eq 0
+	python3 scripts/ir_map.py hrn_top $(IR_PATH_DIR)/hrn_top $(IR_PATH_DIR) --volts $(IR_SUPPLY) --suffix _network
