@@ -129,6 +129,66 @@ area without fill. A dash means the run did not measure it.
      - 0
      - -
      - -
+   * - r11
+     - e660cc3
+     - top
+     - routed, ECO; sign-off ir
+     - +14.0
+     - 0
+     - +2.1
+     - -
+     - 0
+     - -
+   * - r12
+     - 6205e53
+     - tile
+     - routed, ECO; sign-off slack, ir, drc, routing
+     - +14.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - -
+   * - r13
+     - de01d53
+     - top
+     - routed, ECO, GDS; sign-off equiv, rtl, slack
+     - +12.5
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - -
+   * - r14
+     - a423122
+     - top
+     - routed, ECO on the open build's parasitics; sign-off slack
+     - +9.5
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 16,226 (own)
+   * - r16
+     - 7147346
+     - tile
+     - routed, ECO, GDS, hand-off; whole sign-off
+     - +14.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,322
+   * - r16
+     - 7147346
+     - top
+     - routed, ECO, GDS, hand-off; whole sign-off of both levels
+     - +12.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 16,091 (own)
 
 Records
 -------
@@ -143,3 +203,9 @@ Records
 - r08-own-checks.rst: cell mix, hold cells, scaled IR drop and reset from X.
 - r09-tile-straps.rst: two grids with more M5 straps against the tile's drop.
 - r10-signoff.rst: RTL freeze, the top with fewer hold cells, and whole sign-off of both levels.
+- r11-top-grid.rst: the top's grid sized from the drop along its worst paths.
+- r12-tile-clock-grid.rst: the tile's planned clock skew and its hot spots.
+- r13-scan-order.rst: each top chain enters its tile's chain first.
+- r14-top-hold.rst: the top's hold repaired on parasitics that agree with sign-off's.
+- r15-mutant-survivors.rst: the last mutant survivors, killed or shown without effect at the ports.
+- r16-signoff.rst: the layouts of this round and whole sign-off of both levels.

@@ -3,28 +3,28 @@ hrn_tile,bench_egress_gbps,6400
 hrn_tile,bench_latency_cycles,8
 hrn_tile,bench_window_end_ns,705
 hrn_tile,bench_window_start_ns,50
-hrn_tile,cell_area_um2,7157.63
+hrn_tile,cell_area_um2,7322.11
 hrn_tile,core_area_um2,10543.5
 hrn_tile,die_area_um2,10998.1
 hrn_tile,excepted_endpoints,0
 hrn_tile,exceptions,2
-hrn_tile,hold_slack_ns,0.001353
+hrn_tile,hold_slack_ns,0.000651
 hrn_tile,period_ns,0.64
-hrn_tile,power_mw,74.3274
-hrn_tile,setup_slack_ns,0.008865
+hrn_tile,power_mw,76.0667
+hrn_tile,setup_slack_ns,0.021387
 hrn_tile,synth_cells,38717
 hrn_tile,timed_endpoints,39692
-hrn_tile,wire_length_um,411511
+hrn_tile,wire_length_um,415754
 hrn_top,bench_egress_gbps,6400
 hrn_top,bench_latency_cycles,8
 hrn_top,bench_window_end_ns,705
 hrn_top,bench_window_start_ns,50
-hrn_top,cell_area_um2,16150.3
+hrn_top,cell_area_um2,16240.9
 hrn_top,core_area_um2,116867
 hrn_top,die_area_um2,118858
-hrn_top,hold_slack_ns,-0.00839
+hrn_top,hold_slack_ns,0.001709
 hrn_top,period_ns,0.64
-hrn_top,power_mw,729.2
-hrn_top,setup_slack_ns,0.007482
-hrn_top,synth_cells,74539
-hrn_top,wire_length_um,634921
+hrn_top,power_mw,744.04
+hrn_top,setup_slack_ns,0.012302
+hrn_top,synth_cells,74632
+hrn_top,wire_length_um,669404
