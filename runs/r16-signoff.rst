@@ -33,7 +33,7 @@ the open build's extraction, as the top's ECO and sign-off read them.
      - 6.37%
    * - SLVT share of cells
      - 11.07%
-     - 7.19% (block 8.8%)
+     - 7.19% (block 10.2%)
 
 The top's figures are read on the open build's extraction in both modes at
 every corner (``eco.log``). With the hold ECO on the new chain order, the

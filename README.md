@@ -40,7 +40,7 @@ described in runs/.
 | Scan chain balance | within 5% | tile 0.04%, top 0.12% | r13 |
 | Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at the tile | r16 |
 | Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r16 |
-| SLVT share | at most 28% of cells | tile 11.1%, top 7.2%, block 8.8% | r16 |
+| SLVT share | at most 28% of cells | tile 11.1%, top 7.2%, block 10.2% | r16 |
 | Hold buffers | under 7% of cell area | tile 3.51%, top 6.37% of its own cell area | r16 |
 | Clock skew | 60 ps in a tile, 120 ps across the block | 31 ps in a tile, 48 ps across the block (flat, SS) | r16 |
 | Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.579% (VDD), 0.611% (VSS), missed; top 1.642% and 1.798%; sum at 1.25x 2.78% (VDD), 3.011% (VSS), missed | r16, r17 |
