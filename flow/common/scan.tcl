@@ -145,3 +145,38 @@ proc build_buffer_tree {port_name buffer fanouts} {
     }
     foreach inst $buffers { $inst setDoNotTouch 1 }
 }
+
+# placement after the tree moves some sinks far from their leaf buffer; each sink further than
+# max_distance (um, centre to centre) is handed to the nearest leaf buffer
+proc regroup_tree_sinks {port_name max_distance} {
+    set block [ord::get_db_block]
+    set limit [expr {round($max_distance * [$block getDbUnitsPerMicron])}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match ${port_name}_tree_0_* [$inst getName]]} { lappend leaves [list $inst {*}[centre $inst]] }
+    }
+    set moved 0
+    foreach leaf $leaves {
+        lassign $leaf inst x y
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [$iterm getInst]] sink_x sink_y
+            if {abs($sink_x - $x) + abs($sink_y - $y) <= $limit} continue
+            set nearest $inst
+            set best [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            foreach other $leaves {
+                lassign $other other_inst other_x other_y
+                set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $other_inst
+                }
+            }
+            if {$nearest eq $inst} continue
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            incr moved
+        }
+    }
+    puts "$port_name tree: $moved sinks moved to a nearer leaf"
+}
