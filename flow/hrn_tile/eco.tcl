@@ -8,14 +8,28 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 pad_data_inverters
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
-# placement kept the scan enable tree whole but moved its sinks after it was built, so some leaf nets
-# run far; sign-off read their slew 35% above this extraction, so they are held to 70% of the limit
+# the scan enable tree's nets, from its root to the leaves, are held to 70% of the slew limit, since
+# sign-off read them 35% above this extraction. Every other net is held for the repair: the same
+# margin on all nets put a slew buffer into a merger path and cost 26 ps of setup.
+proc scan_enable_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match scan_en_tree_* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[scan_enable_net $net] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match scan_en_tree_* [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 30
+foreach net $held { $net setDoNotTouch 0 }
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build_dir/final.drc.rpt
