@@ -54,10 +54,16 @@ proc report_stage_figures {stage} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
-# detailed routing starts only on a placement that nearly meets timing
+# detailed routing starts only on a placement that nearly meets timing, judged on the clocks' own
+# path groups: the reset's bound ignores clock latency while its input delay counts from a
+# register's arrival, and global route reads the tree about 100 ps slower than the extraction does,
+# so that bound is timed after routing
 proc route_gate {share} {
     set period [get_property [lindex [all_clocks] 0] period]
-    set wns [worst_slack -max]
+    set groups [lmap clock [all_clocks] { get_full_name $clock }]
+    set worst [lindex [find_timing_paths -path_delay max -path_group $groups -group_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} { error "route gate: no timed path in the groups $groups" }
+    set wns [get_property $worst slack]
     if {$wns < -$share * $period} {
         error [format "setup misses by %.1f ps at global route, over %.0f%% of the period: not routed" [expr {-$wns}] [expr {100 * $share}]]
     }
