@@ -35,6 +35,8 @@ set reset_delay [expr {0.40 * $period}]
 set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asserted asynchronously and sampled by the reset synchronizer, so the way to its first
-# stage is bounded to one core period beyond the port's delay, and it has no hold check
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$reset_delay + 640}]
+# stage is bounded to one period of the test clock, which samples it in this mode, beyond the port's
+# delay, and it has no hold check. The bound ignores clock latency but the port's delay counts from
+# a register's arrival, about 600 ps at SS, so one core period (640 ps) left 36 ps for the path.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$reset_delay + $period}]
 set_false_path -hold -from [get_ports rst_n]
