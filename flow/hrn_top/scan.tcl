@@ -16,6 +16,23 @@ proc flop_quarters {flops} {
     lmap quarter {0 1 2 3} { lrange $flops [expr {$quarter * $count / 4}] [expr {($quarter + 1) * $count / 4 - 1}] }
 }
 
+# a chain step between two clock gates crosses their skew: in the first top of r18, 3,525 such
+# steps needed hold cells, most between the responder's beat registers and the egress skid
+# registers placed among them. The flops of one gate stay together, each group north to south in
+# bands, the groups from west to east.
+proc gated_snake_order {insts band} {
+    set groups [dict create]
+    foreach inst $insts { dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst }
+    set keyed {}
+    dict for {clock members} $groups {
+        set xs [lmap member $members { lindex [centre $member] 0 }]
+        lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $members]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 $keyed] { lappend order {*}[snake_order [lindex $entry 1] $band] }
+    return $order
+}
+
 # chain 4p+c: scan_in, chain c of tile p, a quarter of port p's egress and responder flops north to
 # south, a quarter of its ingress and extractor flops south to north, scan_out on the north edge
 # no top flop may come ahead of the tile, whose scan_in the RTL ties to the port; the shared reset
@@ -54,11 +71,11 @@ proc stitch_scan_chains {} {
                 $tile_out connect $net
             }
 
-            set egress [snake_order [lindex $south $chain] $band]
+            set egress [gated_snake_order [lindex $south $chain] $band]
             set net [link_chain $net $egress]
 
             set head [expr {[dict exists $heads $index] ? [dict get $heads $index] : {}}]
-            set ingress [concat $head [lreverse [snake_order [lindex $north $chain] $band]]]
+            set ingress [concat $head [lreverse [gated_snake_order [lindex $north $chain] $band]]]
             drive_scan_out "scan_out\[$index\]" [link_chain $net $ingress]
             puts "scan chain $index: tile chain $chain + [llength $egress] + [llength $ingress] flops"
         }
