@@ -189,6 +189,36 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - 16,091 (own)
+   * - r18
+     - c53b3e6
+     - tile
+     - routed, ECO, GDS, hand-off; whole sign-off
+     - +4.2 (sign-off +12.6)
+     - 0
+     - +2.7 (sign-off +2.0)
+     - 0
+     - 0
+     - 7,232
+   * - r18
+     - c53b3e6
+     - top
+     - routed, ECO, GDS; chains ordered by location
+     - +5.3
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 16,731 (own)
+   * - r18
+     - 2af33e1
+     - top
+     - routed, ECO, GDS, hand-off; chains ordered by clock gate
+     - +21.7
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 15,878 (own)
 
 Records
 -------
@@ -209,3 +239,5 @@ Records
 - r14-top-hold.rst: the top's hold repaired on parasitics that agree with sign-off's.
 - r15-mutant-survivors.rst: the last mutant survivors, killed or shown without effect at the ports.
 - r16-signoff.rst: the layouts of this round and whole sign-off of both levels.
+- r17-power-virus.rst: the power-virus run on the final grid, its power, drop and maps.
+- r18-tile-edge-straps.rst: the tile's north-edge pair, its scan enable leaves and ECO slew repair, and the top's chain order by clock gate.
