@@ -187,16 +187,25 @@ Flat timing
      - +2792.90
      - -0.81 (86 endpoints)
 
-The ends that miss are ingress skid registers (``ing_data`` to
-``g_port[4].u_ingress.skid_word``). Flat, the port delays count from the
+The worst ends that the reports list are ingress registers (``ing_data``
+to ``g_port[4].u_ingress.skid_word``, and ``main_word`` in shift mode). Flat, the port delays count from the
 mean arrival over all 102,330 registers, three quarters of them in the
 tiles. At FF that reference pin's clock reads 273.1 ps and the worst
 register's 311.9 ps; the input's path (its buffer and one HB3 delay cell,
 47.8 ps) ends 1.4 ps short of that gap with the 8 ps of uncertainty and
-2.5 ps of hold time. A uniform larger
-hold margin at the top would pad all of the ten thousand ends that the
-repair leaves at about +2 ps, to clear 235; it was not tried. The clock
-arrival spread (``make check-clock-skew``) is 28.8 ps in a tile and
+2.5 ps of hold time.
+
+One change was tried against it on this layout: 3 ps more hold
+uncertainty (11 ps) at the clock pins of the 9,624 registers that the
+ingress ports reach, for the ECO's hold repair alone. It added 553 hold
+cells (6.22%) and cleared all but one end in each mode (func -1.18 ps,
+shift -0.36 ps, both at ``scan_in[3]`` to the first register of tile 0's
+chain, whose delay cells the tile holds), but the flow's final setup at SS
+fell from +21.7 to +3.2 ps: the new cells went behind the mux in front of
+``main_word``, which also carries the path from ``skid_valid``. It was not
+kept; flat timing stays listed.
+
+The clock arrival spread (``make check-clock-skew``) is 28.8 ps in a tile and
 56.3 ps across the block at SS, 31.1 and 47.4 ps at FF.
 
 Not run here
