@@ -340,7 +340,9 @@ as many vias as the area allows where current is heavy (section 3, drive and
 load checks).
 
 Each tile's grid runs from its M6 strap pins through M5 straps to the M1 and
-M2 rails. The tile's hot spots are expected over the shifters, in tile
+M2 rails. The M6 pairs lie on a 4.32 um pitch from the south edge, and one
+more pair runs along the two top rows, VSS over the rail that the input
+buffers of the north-edge ingress pins share (run r18). The tile's hot spots are expected over the shifters, in tile
 centres between bump rows. They are cleared by straps and vias on the tracks
 that the bit-plane layout leaves free, and by spreading cells and clock
 buffers. The band straps stay at the tile's density, because the clock tree
@@ -357,7 +359,10 @@ length. The top has 32 chains. Chain 4p+c starts at scan_in[4p+c] and enters
 chain c of tile p first, so that each tile's scan_in stays tied to a top
 port as in the RTL. It then passes through a quarter of port p's egress and
 responder registers and a quarter of port p's ingress and extractor
-registers, and ends at scan_out[4p+c] on the north edge over tile p. All
+registers, and ends at scan_out[4p+c] on the north edge over tile p. Within
+each quarter the registers of one clock gate stay together, ordered in bands,
+and the groups follow from west to east, so that few chain steps cross the
+skew between two gated branches (run r18). All
 chains lie within 5% of each other in length, and none ends on a
 synchronizer's first stage. Every clock gate's test enable is scan_en.
 
