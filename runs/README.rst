@@ -219,6 +219,26 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - 15,878 (own)
+   * - r19
+     - 4458a5e
+     - tile
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (PASS)
+     - +4.2 (sign-off +12.6)
+     - 0
+     - +2.7 (sign-off +2.0)
+     - 0
+     - 0
+     - 7,232
+   * - r19
+     - 4458a5e
+     - top
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (FAIL on VSS drop)
+     - +21.7 (sign-off +23.1)
+     - 0
+     - +2.0 (sign-off +1.6)
+     - 0
+     - 0
+     - 15,878 (own)
 
 Records
 -------
@@ -241,3 +261,4 @@ Records
 - r16-signoff.rst: the layouts of this round and whole sign-off of both levels.
 - r17-power-virus.rst: the power-virus run on the final grid, its power, drop and maps.
 - r18-tile-edge-straps.rst: the tile's north-edge pair, its scan enable leaves and ECO slew repair, and the top's chain order by clock gate.
+- r19-release-run.rst: the release run from a clean checkout, the top's VSS drop at the north band's west end, and the timing audit's rate.

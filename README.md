@@ -12,45 +12,72 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 ![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), under the M8 and M9 meshes](doc/images/hrn_top_routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit f0a9128. Both
-levels are routed and streamed at full size, and the sign-off command has
-run whole on both (run r16): the top is OPEN, with 24 checks passed and
-open only on its timing audit, which the command cannot finish in a run's
-time (four 'tool:' rows), and on its level check; the tile FAILs on two scan
-enable pins over the slew limit and is open on its VSS drop (0.611% against
-0.6%). Release 1.0 has not been made (see Status).
+levels are routed and streamed at full size, and release 1.0 was run once
+from a clean checkout of commit 4458a5e (`make signoff`, run r19): the tile
+is **SIGNOFF PASS**; the top is **SIGNOFF FAIL**, on its static VSS drop
+(1.951% against 1.8%, at the north band's west end), and open on its timing
+audit, which the sign-off command cannot finish in a run's time (four
+'tool:' rows). See Release and Status.
 
 ## Targets and results
 
-Layout and own-check figures come from the layouts built with commit
-7147346 (a clean clone of that commit rebuilt both final DEFs byte for
-byte) and the sign-off runs recorded in runs/r16-signoff.rst; bench
-figures from the RTL of f0a9128 with the bench of that commit. The runs are
-described in runs/.
+Layout, sign-off and own-check figures come from the release run r19: a
+clean clone of commit 4458a5e, `make signoff` once (runs/r19-release-run.rst).
+Commits after 4458a5e change only documents and the pending list. Bench
+figures come from the RTL of f0a9128 with the bench of that commit, as
+sign-off ran it in r19. The runs are described in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +21.4 ps, top +12.3 ps; flat +14.2 ps | r16 |
-| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +0.65 ps, top +1.7 ps (both modes, every corner); flat +1.76 ps (func), -0.07 ps at one endpoint (shift), missed | r16 |
-| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r16 |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +12.6 ps, top +23.1 ps; flat +10.9 ps | r19 |
+| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +2.0 ps, top +1.6 ps (both modes, every corner); flat -1.44 ps at 149 ends (func) and -0.81 ps at 86 (shift) at FF, missed | r19 |
+| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r19 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s in both packet orders | r17 |
-| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs; 8 and 9 in the virus runs) | bench |
+| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r19 |
 | Tile utilization at the start of placement | 62% | 62.0% | r02 |
 | Channels between tiles | at most 12 um | 8.02 um | r02 |
-| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r16 |
-| Scan chain balance | within 5% | tile 0.04%, top 0.12% | r13 |
-| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at the tile | r16 |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r16 |
-| SLVT share | at most 28% of cells | tile 11.1%, top 7.2%, block 10.2% | r16 |
-| Hold buffers | under 7% of cell area | tile 3.51%, top 6.37% of its own cell area | r16 |
-| Clock skew | 60 ps in a tile, 120 ps across the block | 31 ps in a tile, 48 ps across the block (flat, SS) | r16 |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.579% (VDD), 0.611% (VSS), missed; top 1.642% and 1.798%; sum at 1.25x 2.78% (VDD), 3.011% (VSS), missed | r16, r17 |
-| Power under the virus | | tile 76.1 mW, block 744 mW | r17 |
-| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r01 |
-| Top's own logic | planned 30,000 cells | 74,539 cells | r10 |
+| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r19 |
+| Scan chain balance | within 5% | tile 0.04%, top 0.12% | r19 |
+| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at the tile | r19 |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r19 |
+| SLVT share | at most 28% of cells | tile 10.2%, top 4.0%, block 8.9% | r19 |
+| Hold buffers | under 7% of cell area | tile 2.71%, top 6.12% of its own cell area | r19 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | 28.8 ps in a tile, 56.3 ps across the block (flat, SS) | r19 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.558% (VDD), 0.500% (VSS); top 1.660% (VDD), 1.951% (VSS), missed; sum at 1.25x 2.772% (VDD), 3.064% (VSS), missed | r19 |
+| Power under the virus | | tile 74.6 mW, block 731 mW | r19 |
+| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r19 |
+| Top's own logic | planned 30,000 cells | 74,408 cells after synthesis | r19 |
 
 The IR maps of both levels under the virus are in doc/images
-(hrn_top_VSS_ir.png and the others); the top's maps show the tiles' pins
-over the tile areas as well as the bands.
+(hrn_top_VSS_ir.png and the others, from r19); sign-off's own maps of the
+top are blank over the tiles, and the maps of the layout tool's network
+(hrn_top_VSS_ir_network.png, hrn_top_VDD_ir_network.png) show the tiles'
+pins over the tile areas as well as the bands.
+
+## Release
+
+Release 1.0 is commit 4458a5e, made by `make signoff` from a clean
+checkout with build/ empty, in 166 minutes (run r19).
+
+| Level | Verdict | Figures |
+|---|---|---|
+| hrn_tile | SIGNOFF PASS (27 passed) | setup +12.6 ps, hold +2.0 ps, drop 0.558% / 0.500%, 74.6 mW, 46,388 cells |
+| hrn_top | SIGNOFF FAIL, not signed off: failed ir (VSS drop 1.951%); open sdc, exceptions, constrained, clocks ('tool:') | setup +23.1 ps, hold +1.6 ps, drop 1.660% / 1.951%, 731 mW for the block |
+
+`signoff run --release` was not run, since the top is not PASS. The release
+goes out from this routed database (the hand-off of `make handoff`), and
+the top is not signed off. Rows in signoff/pending at the release, with
+their figures (the rows for the top's drop and the scaled sum were added
+after the run):
+
+- hrn_top:sdc, exceptions, constrained, clocks ('tool:'): the timing audit
+  traces every port one at a time, twice in each mode; on these layouts
+  the inputs went at about 40 a minute, so the four checks need about 8.5
+  hours against the 60-minute time-out. The early check of the placed top
+  passes sdc, constrained and exceptions in CI.
+- hrn_top:ir:drop/VSS: 1.951% against 1.8% at the north band's west end.
+- flat_timing: hold at FF -1.44 ps (func) and -0.81 ps (shift).
+- ir_scaled: VSS 3.064% against 3% at 1.25 times the virus power.
 
 ## Status
 
@@ -63,42 +90,38 @@ floorplan, power grid, scan insertion, placement, clock trees, routing, ECO,
 GDS and hand-off views at both levels (flow/), the scan chain files and the
 scan shift simulation, the four-state reset check, equivalence of both final
 netlists with the RTL, flat timing and clock arrival spread, the cell mix
-checks, the scaled IR check, the IR maps and the drop-path tables, and whole
-sign-off runs of both levels.
+checks, the scaled IR check, the IR maps and the drop-path tables, and the
+release run from a clean checkout.
 
-Closed in this round: the top's static drop (a mesh of 2 um M8 and M9
-straps with 30 um bump landings, r11), the M9 width rule, the top's hold at
-the fast corner (hold repair on parasitics that agree with sign-off's, r14),
-the two 'tool:' rows of the tiles' scan inputs (each top chain now enters its
-tile's chain first, r13), and the tile's setup margin (planned skew at its
-clock gates, +21 ps in sign-off, r12).
+Closed in this round (r18, r19): the tile's VSS drop (one more M6 pair
+along its two top rows, 0.611% to 0.500%), the tile's scan enable slew
+(sinks regrouped to their nearest leaf buffer, and the ECO's slew repair on
+the scan enable tree alone), so the tile's whole run passes; the top's hold
+cells (chains ordered by clock gate, 9.13% to 6.12%, and the top's setup in
+the flow from +5.3 to +21.7 ps); the top's level check.
 
 Open, each in signoff/pending with its figure:
 
-- The tile's static drop on VSS, 0.611% against 0.6%, at the input buffers
-  packed along its north edge; three attempts (r09, r12) each cleared one
-  hot spot or cost timing. With it the sum at 1.25 times the virus power is
-  3.011% on VSS against 3% (the top's share is met, at 1.798%).
-- Two scan enable pins of the tile over the 320 ps slew limit (336 and 333
-  ps): the spread inverters lengthened two leaf nets of the scan enable tree.
+- The top's VSS drop, 1.951% against 1.8% (13.7 mV at (9.0, 147.4) um):
+  VSS reaches the north band's west end only down the end zone's M9 straps
+  and across M8 from the middle row's landing. Two placement attempts at
+  the band's end zones did not route to timing and were not kept (r19). With it the
+  sum at 1.25 times the virus power is 3.064% on VSS against 3%.
 - sdc, exceptions, constrained and clocks at the top: sign-off's timing
-  audit traces every port's paths one port at a time, twice, in each mode.
-  Alone on two idle cores the func mode took 3 h 43 min for the top's 9,697
-  ports, so the four checks would need about 7.5 hours against a whole run's
-  60-minute time-out. They are listed as a fault of the sign-off command
-  ('tool:'); the early check of the placed top passes the first three in CI.
-- The top's level check, which needs a passing tile run.
-- Flat timing misses hold by 0.07 ps at one endpoint in shift mode at FF.
-- Release 1.0: `make signoff` from a clean checkout has not been run since
-  these changes; the whole runs of r16 are on the layouts built in a working
-  checkout of the same commit.
+  audit cannot finish in a run's time ('tool:', rates in r16 and r19).
+- Flat timing misses hold at FF by 1.44 ps (func) and 0.81 ps (shift), at
+  ingress registers and at one tile's first scan register, where the port
+  delays count from the mean over the tiles' registers too; more hold
+  uncertainty at the ingress registers cost 18 ps of setup (r18).
 
-Noticed and left: the top's own logic is 74,539 cells against the plan's
+Noticed and left: the top's own logic is 74,408 cells against the plan's
 30,000 (within the size limit); the design waits for the next packet end
 before it sends a pending response behind a data packet that a wholly
 removed packet cut, so a response could wait as long as traffic stops there
-(r15); the tile's hold at the fast corner is met by less than 1 ps in
-sign-off.
+(r15); the tile's and the top's hold at the fast corner are met by 2 ps or
+less in sign-off; sign-off's rtl check of the tile (its synthesized
+netlist against the RTL) noted one of 29,450 compare points settled by
+20,000 random cycles rather than a proof (u_ctrl.step[23]).
 
 ## Use
 
