@@ -133,8 +133,8 @@ landing. That landing takes 4 VSS straps, where the east end's takes 5,
 which is why the west end reads 3 mV more than the east. The layout of r16
 read 1.798% at the same corner.
 
-Two attempts were made on this layout, both in the grid stage
-(``flow/hrn_top/pdn.tcl``) and both judged in the flow:
+Three attempts were made on this layout, all in the grid stage
+(``flow/hrn_top/pdn.tcl``):
 
 1. The north band's end zones (x within 18.7 um of either core edge,
    above the tiles) kept free of cells in global placement by soft
@@ -147,8 +147,18 @@ Two attempts were made on this layout, both in the grid stage
    first round was undone (setup -69.8 ps, 1,199 pins at their limits) and
    its rerouting met 34,275 router violations in its third pass; the run
    was stopped.
+3. The grid generator leaves out each end zone's innermost strap (at
+   19.3 and 748.3 um), which would stand 1 um from the pattern as the
+   pattern's straps stand from each other, so the west end zone's last
+   VSS strap stood 9 um from the first VSS strap under the landing. Both
+   places were filled with a copy of the neighbouring strap and its V8
+   vias. The flow's final setup at SS was +19.7 ps and hold +2.2 ps (hold
+   cells 6.13%); ``signoff run signoff/hrn_top.toml --only power,ir``
+   (its own --out) read VSS 13.23 mV, 1.889% against 1.8%, at the same
+   buffer, and VDD 11.62 mV as before. Flat timing on that layout missed
+   hold by 1.60 ps (func) and 1.95 ps (shift).
 
-Neither was kept. The drop stands listed (``hrn_top:ir:drop/VSS``, and
+None was kept. The drop stands listed (``hrn_top:ir:drop/VSS``, and
 ``ir_scaled`` for the sum). What would take the corner's current to the
 bump without the end zone's M9 and M8 detour is not tried: a VSS feed at
 the band's ends (the end columns' bump nets, or M8 straps given to VSS in
@@ -173,6 +183,8 @@ stopped at 14:56. In the release run the four checks ran into the
 Not run
 -------
 
-``signoff run --release`` (the top is not PASS). A third attempt at the
-top's VSS drop. The continuous-integration run of the commit that lists
-these rows is recorded in the README.
+``signoff run --release`` (the top is not PASS), and a whole sign-off of
+the third attempt's layout.
+
+A clean clone of commit 8a0cac3 (the pending rows of this run) passed
+``.ci/run`` with an empty HOME, 18 of 18, in 50 minutes.

@@ -105,7 +105,9 @@ Open, each in signoff/pending with its figure:
 - The top's VSS drop, 1.951% against 1.8% (13.7 mV at (9.0, 147.4) um):
   VSS reaches the north band's west end only down the end zone's M9 straps
   and across M8 from the middle row's landing. Two placement attempts at
-  the band's end zones did not route to timing and were not kept (r19). With it the
+  the band's end zones did not route to timing, and the end zones'
+  innermost M9 straps, which the grid generator leaves out, took it only to
+  1.889%; none was kept (r19). With it the
   sum at 1.25 times the virus power is 3.064% on VSS against 3%.
 - sdc, exceptions, constrained and clocks at the top: sign-off's timing
   audit cannot finish in a run's time ('tool:', rates in r16 and r19).
