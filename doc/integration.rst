@@ -72,7 +72,7 @@ alternating in a checkerboard: 15 columns by 3 rows, 45 sites. Site CcRr
 y = 27.220 + 50r um from the die's lower left corner, and is VDD where c + r
 is even (23 sites, all four corners among them) and VSS where it is odd (22
 sites). Each bump lands on the 2 um M9 straps of its net under a 30 um square
-(four or five straps), which form the block's supply pins; ``bumps.csv`` in
+(five straps), which form the block's supply pins; ``bumps.csv`` in
 the top's hand-off lists every site with its net, centre and straps. M8 and
 M9 carry power only, as meshes of 2 um straps 1 um apart, so the chip's own
 grid must not route over the block on those layers.

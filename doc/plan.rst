@@ -311,7 +311,8 @@ to cell).
      - rails on every row of the bands
      - M5 by via stacks
    * - M5
-     - VDD and VSS pairs of 0.12 um every 4.32 um, in the bands
+     - VDD and VSS pairs of 0.12 um every 4.32 um, in the bands; every
+       2.16 um beyond the centres of the end bump columns
      - M6
    * - M6
      - VDD and VSS pairs of 0.288 um every 4.32 um, in the bands
@@ -323,8 +324,9 @@ to cell).
      - 2 um, VDD and VSS alternating every 3 um
      - M7 and M9 at every crossing
    * - M9
-     - 2 um, VDD and VSS alternating every 3 um; beyond the landings of the
-       end bump columns every strap is VSS
+     - 2 um, VDD and VSS alternating every 3 um in one group of 16 for each
+       bump column, aligned to its landings; beyond the landings of the end
+       bump columns every strap is VSS
      - the bumps
 
 M8 and M9 carry nothing but power, so both are drawn at the deck's largest
@@ -334,20 +336,28 @@ layout accrued mostly on M9 and M8, on the way from the farthest cells to a
 single 8 um pad on one strap (run r11). The mesh and the 30 um landings feed
 each rail over many straps. The end columns' corner bumps are VDD, so VSS
 reaches the die's ends only from the middle row. The straps beyond those
-landings therefore all carry VSS. Every strap crossing gets a full via array,
-since the pre-tape-out checklist for placement, routing, drive and IO asks for
-as many vias as the area allows where current is heavy (section 3, drive and
-load checks).
+landings therefore all carry VSS. Each bump column has its own group of M9
+straps that starts at the west edge of its landings, so that every landing
+holds five straps of its net, and at both ends of the die the landing's outer
+strap is VSS, beside the end zone's straps. With a single uniform mesh a third
+of the landings held only four straps of their net, among them the west end's
+middle-row VSS landing, and the VSS drop at the north band's west end was
+1.951% (run r19). The bands beyond the end columns' centres, which draw VSS
+from the middle row alone, also have M5 straps twice as dense, so that their
+rails reach a via stack within about 1 um (run r20). Every strap crossing gets
+a full via array, since the pre-tape-out checklist for placement, routing,
+drive and IO asks for as many vias as the area allows where current is heavy
+(section 3, drive and load checks).
 
 Each tile's grid runs from its M6 strap pins through M5 straps to the M1 and
 M2 rails. The M6 pairs lie on a 4.32 um pitch from the south edge, and one
 more pair runs along the two top rows, VSS over the rail that the input
-buffers of the north-edge ingress pins share (run r18). The tile's hot spots are expected over the shifters, in tile
-centres between bump rows. They are cleared by straps and vias on the tracks
-that the bit-plane layout leaves free, and by spreading cells and clock
-buffers. The band straps stay at the tile's density, because the clock tree
-and the reset tree run through the bands on M4 to M6, and denser band straps
-detoured them (run r10).
+buffers of the north-edge ingress pins share (run r18). The tile's hot spots
+are expected over the shifters, in tile centres between bump rows. They are
+cleared by straps and vias on the tracks that the bit-plane layout leaves
+free, and by spreading cells and clock buffers. Elsewhere the band straps stay
+at the tile's density, because the clock tree and the reset tree run through
+the bands on M4 to M6, and denser band straps detoured them (run r10).
 
 Scan
 ----

@@ -28,34 +28,60 @@ set mesh_width 2.0
 set mesh_pitch [expr {2 * ($mesh_width + 1.0)}]
 set landing 30.0
 set core_width [expr {[$core dx] / double($dbu)}]
-set end_zone [expr {$first_x - $landing / 2 - $core_x}]
 
-# M9 straps, VDD and VSS alternating, except beyond the landings of the end bump columns, where every
-# strap is VSS: those columns' corner bumps are VDD, so VSS reaches the die's ends only from the
-# middle row. M7 keeps both nets there, since the band cells at the ends take VDD from it.
-proc vertical_straps {layer width pitch} {
-    global core_width end_zone
-    set step [expr {$pitch / 2}]
-    set margin [expr {($step - $width) / 2}]
-    set pairs [expr {int(floor(($core_width - 2 * $end_zone) / $pitch))}]
-    set offset [expr {($core_width - $pairs * $pitch) / 2 + $margin}]
-    add_pdn_stripe -grid top_grid -layer $layer -width $width -spacing [expr {$step - $width}] -pitch $pitch \
-        -offset $offset -number_of_straps $pairs -starts_with POWER
-    set count [expr {int(floor(($offset - $margin) / $step))}]
-    foreach first [list [expr {$offset - $count * $step}] [expr {$offset + $pairs * $pitch}]] {
-        add_pdn_stripe -grid top_grid -layer $layer -nets VSS -width $width -spacing [expr {$step - $width}] \
-            -pitch $step -offset $first -number_of_straps $count
+# M9 straps in one group a bump column, each from the west edge of that column's landings, so that
+# every landing holds five straps of its own net. Beyond the end columns' landings every strap is
+# VSS: those columns' corner bumps are VDD, so VSS reaches the die's ends only from the middle row.
+# The nets' order turns over after the middle column, so that at both ends the landing's outer strap
+# is VSS and lies next to the end zone's straps. The grid generator drops a strap that stands 2 um or
+# less from one of another group, so the end zones keep 2.5 um from the landings' straps. M7 keeps
+# both nets in the end zones, since the band cells there take VDD from it.
+proc vertical_straps {layer width} {
+    global columns first_x bump_pitch landing core_x core_width
+    set step [expr {$width + 1.0}]
+    set pairs [expr {(int(floor(($bump_pitch - $width - 1.0) / $step)) + 1) / 2}]
+    set last_pairs [expr {(int(floor(($landing - $width) / $step)) + 1) / 2}]
+    set middle [expr {($columns - 1) / 2}]
+    set planned 0
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$first_x + $column * $bump_pitch - $landing / 2 + $width / 2 - $core_x}]
+        set number [expr {$column == $columns - 1 ? $last_pairs : $pairs}]
+        add_pdn_stripe -grid top_grid -layer $layer -nets [expr {$column <= $middle ? {VSS VDD} : {VDD VSS}}] \
+            -width $width -spacing [expr {$step - $width}] -pitch [expr {2 * $step}] -offset $first -number_of_straps $number
+        incr planned [expr {2 * $number}]
     }
+    set gap 2.5
+    set west_end [expr {$first_x - $landing / 2 - $gap - $width / 2 - $core_x}]
+    set east_end [expr {$first_x + ($columns - 1) * $bump_pitch + $landing / 2 - $step + $width + $gap + $width / 2 - $core_x}]
+    set west_count [expr {int(floor(($west_end - $width / 2) / $step)) + 1}]
+    set east_count [expr {int(floor(($core_width - $width / 2 - $east_end) / $step)) + 1}]
+    add_pdn_stripe -grid top_grid -layer $layer -nets VSS -width $width -spacing [expr {$step - $width}] \
+        -pitch $step -offset [expr {$west_end - ($west_count - 1) * $step}] -number_of_straps $west_count
+    add_pdn_stripe -grid top_grid -layer $layer -nets VSS -width $width -spacing [expr {$step - $width}] \
+        -pitch $step -offset $east_end -number_of_straps $east_count
+    expr {$planned + $west_count + $east_count}
 }
 
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+
+# beyond the end bump columns the bands draw VSS from the middle row alone, and their rails were the
+# largest part of the drop there after M9 and M8, so the rails meet M5 twice as often
+set m5_pitch 4.32
+set m5_first [expr {1.08 + $m5_pitch / 2}]
+set west_pairs [expr {int(floor(($first_x - $core_x - $m5_first) / $m5_pitch)) + 1}]
+set east_start [expr {int(ceil(($first_x + ($columns - 1) * $bump_pitch - $core_x - $m5_first) / $m5_pitch))}]
+set east_pairs [expr {int(floor(($core_width - 0.312 - $m5_first) / $m5_pitch)) - $east_start + 1}]
+foreach {start pairs} [list 0 $west_pairs $east_start $east_pairs] {
+    add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+        -offset [expr {$m5_first + $start * $m5_pitch}] -number_of_straps $pairs
+}
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 2.0
 add_pdn_stripe -grid top_grid -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 1.0
-vertical_straps M9 $mesh_width $mesh_pitch
+set m9_planned [vertical_straps M9 $mesh_width]
 
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
@@ -85,6 +111,9 @@ foreach name {VDD VSS} {
         }
     }
 }
+set drawn [llength [lsort -unique [concat {*}[lmap name {VDD VSS} { lmap strap $straps($name) { lindex $strap 0 } }]]]]
+if {$drawn != $m9_planned} { error "$drawn M9 straps drawn of $m9_planned" }
+set per_landing [expr {(int(floor(($landing - $mesh_width) / ($mesh_width + 1.0))) + 1) / 2}]
 set half [expr {round($landing / 2 * $dbu)}]
 set bump_map [open $build_dir/bumps.csv w]
 puts $bump_map "site,net,x_um,y_um,landing_um,m9_straps"
@@ -101,7 +130,7 @@ for {set column 0} {$column < $columns} {incr column} {
             odb::dbBox_create $pin $m9 $west [expr {$y - $half}] $east [expr {$y + $half}]
             incr pieces
         }
-        if {$pieces == 0} { error "bump at column $column, row $row lands on no $name strap" }
+        if {$pieces < $per_landing} { error "bump at column $column, row $row lands on $pieces $name straps" }
         $pin setPlacementStatus FIRM
         lappend landed $pieces
         puts $bump_map [format "C%dR%d,%s,%.3f,%.3f,%.1f,%d" $column $row $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $landing $pieces]
