@@ -47,7 +47,22 @@ foreach net $held { $net setDoNotTouch 0 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set hold_margin 1.5
 set setup_margin 8
+
+# flat, the port delays count from the mean over the tiles' registers too, which read 3.0 ps earlier
+# at FF than the top's own (r19). For the repair alone, the ingress inputs' data come that much
+# earlier at FF, with some to spare, so that their registers meet hold in flat timing as well.
+set flat_lead 3.5
+set ingress_ports [get_ports {ing_valid[*] ing_data[*] ing_seg_*}]
+foreach {scene clock} {func_fast clk shift_fast scan_clk} {
+    set_mode $scene
+    set_input_delay {*}[at_mean_arrival $clock] -min -$flat_lead $ingress_ports
+}
 source $::env(HOLD_REPAIR_HOOK)
+foreach {scene clock} {func_fast clk shift_fast scan_clk} {
+    set_mode $scene
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $ingress_ports
+}
+set_mode func_fast
 report_hold_buffers
 report_scene_slacks repaired
 
