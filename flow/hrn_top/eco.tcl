@@ -18,24 +18,50 @@ report_stage_figures routed
 
 remove_fillers
 
-# placement kept the scan enable tree whole but moved its sinks after it was built, so some leaf nets
-# run far; sign-off read their slew 35% above the layout tool's extraction, so they are held to 70%
-# of the limit. So are the nets of the hold delay chains, where sign-off found one at 410 ps. Every
-# other net is held for the repair, since that margin on all nets cost 47 ps of setup here.
+# placement kept the scan enable tree whole but moved its sinks after it was built, so some nets run
+# far; sign-off read their slew 35% above the layout tool's extraction, so they are held to 70% of the
+# limit. So are the nets of the hold delay chains, where sign-off found one at 410 ps. Every other net
+# is held for the repair, since that margin on all nets cost 47 ps of setup here. The scan enable's
+# nets are found from its port through buffers and inverters, since the route stage's slew buffers
+# on the tree give their nets other names (one of them read 431 ps at SS in sign-off, r20).
 proc hold_chain_net {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} { return 1 }
     }
     return 0
 }
+proc scan_enable_nets {} {
+    set found [dict create]
+    set queue [list [[ord::get_db_block] findNet scan_en]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    dict keys $found
+}
+set enable_nets [scan_enable_nets]
+set enable [dict create]
+foreach net $enable_nets { dict set enable $net 1 }
+puts "scan enable nets: [llength $enable_nets]"
 set held {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[string match scan_en_tree_* [$net getName]] || [$net isDoNotTouch] || [hold_chain_net $net]} continue
+    if {[dict exists $enable $net] || [$net isDoNotTouch] || [hold_chain_net $net]} continue
     $net setDoNotTouch 1
     lappend held $net
 }
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match scan_en_tree_* [$inst getName]]} { $inst setDoNotTouch 0 }
+foreach net $enable_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 0 }
+    }
 }
 global_route -start_incremental
 repair_design -slew_margin 30
