@@ -239,6 +239,26 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - 15,878 (own)
+   * - r20
+     - a3452b3
+     - tile
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (PASS)
+     - +4.2 (sign-off +12.6)
+     - 0
+     - +2.7 (sign-off +2.0)
+     - 0
+     - 0
+     - 7,232
+   * - r20
+     - 9857898
+     - top
+     - M9 by bump column, M5 at the band ends; ECO stage onwards, whole sign-off (OPEN, audit 'tool:' rows)
+     - +10.5 (sign-off +8.2)
+     - 0
+     - +1.7 (sign-off +1.6)
+     - 0
+     - 0
+     - 15,921 (own)
 
 Records
 -------
@@ -262,3 +282,4 @@ Records
 - r17-power-virus.rst: the power-virus run on the final grid, its power, drop and maps.
 - r18-tile-edge-straps.rst: the tile's north-edge pair, its scan enable leaves and ECO slew repair, and the top's chain order by clock gate.
 - r19-release-run.rst: the release run from a clean checkout, the top's VSS drop at the north band's west end, and the timing audit's rate.
+- r20-top-grid-columns.rst: the top's M9 straps by bump column and denser M5 at the band ends, flat timing's third attempt, and the release run.

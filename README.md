@@ -12,72 +12,73 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 ![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), under the M8 and M9 meshes](doc/images/hrn_top_routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit f0a9128. Both
-levels are routed and streamed at full size, and release 1.0 was run once
-from a clean checkout of commit 4458a5e (`make signoff`, run r19): the tile
-is **SIGNOFF PASS**; the top is **SIGNOFF FAIL**, on its static VSS drop
-(1.951% against 1.8%, at the north band's west end), and open on its timing
-audit, which the sign-off command cannot finish in a run's time (four
-'tool:' rows). See Release and Status.
+levels are routed and streamed at full size. In release run r20 (a clean
+checkout of commit a3452b3 through the tile's sign-off, then commit 9857898,
+whose ECO stage repairs the scan enable's slew, for the top) the tile is
+**SIGNOFF PASS** and the top is **SIGNOFF OPEN**: every check passes but
+sign-off's timing audit of the top (sdc, exceptions, constrained, clocks),
+which cannot finish within a run's time-out and stands as four 'tool:'
+rows. See Release and Status.
 
 ## Targets and results
 
-Layout, sign-off and own-check figures come from the release run r19: a
-clean clone of commit 4458a5e, `make signoff` once (runs/r19-release-run.rst).
-Commits after 4458a5e change only documents and the pending list. Bench
-figures come from the RTL of f0a9128 with the bench of that commit, as
-sign-off ran it in r19. The runs are described in runs/.
+Layout, sign-off and own-check figures come from the release run r20
+(runs/r20-top-grid-columns.rst): the tile from a clean clone of commit
+a3452b3, the top from commit 9857898 in the same build. Commits after
+9857898 change only documents, pictures, the pending list and the recorded
+figures. Bench figures come from the RTL of f0a9128 with the bench of that
+commit, as sign-off ran it in r20. The runs are described in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +12.6 ps, top +23.1 ps; flat +10.9 ps | r19 |
-| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +2.0 ps, top +1.6 ps (both modes, every corner); flat -1.44 ps at 149 ends (func) and -0.81 ps at 86 (shift) at FF, missed | r19 |
-| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r19 |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +12.6 ps, top +8.2 ps; flat +10.9 ps | r20 |
+| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +2.0 ps, top +1.6 ps (both modes, every corner); flat -2.26 ps at 27 ends (func) and -2.80 ps at 37 (shift) at FF, missed | r20 |
+| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r20 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s in both packet orders | r17 |
-| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r19 |
+| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r20 |
 | Tile utilization at the start of placement | 62% | 62.0% | r02 |
 | Channels between tiles | at most 12 um | 8.02 um | r02 |
-| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r19 |
-| Scan chain balance | within 5% | tile 0.04%, top 0.12% | r19 |
-| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at the tile | r19 |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r19 |
-| SLVT share | at most 28% of cells | tile 10.2%, top 4.0%, block 8.9% | r19 |
-| Hold buffers | under 7% of cell area | tile 2.71%, top 6.12% of its own cell area | r19 |
-| Clock skew | 60 ps in a tile, 120 ps across the block | 28.8 ps in a tile, 56.3 ps across the block (flat, SS) | r19 |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.558% (VDD), 0.500% (VSS); top 1.660% (VDD), 1.951% (VSS), missed; sum at 1.25x 2.772% (VDD), 3.064% (VSS), missed | r19 |
-| Power under the virus | | tile 74.6 mW, block 731 mW | r19 |
-| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r19 |
-| Top's own logic | planned 30,000 cells | 74,408 cells after synthesis | r19 |
+| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r20 |
+| Scan chain balance | within 5% | tile 0.04%, top 0.12% | r20 |
+| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at the tile | r20 |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r20 |
+| SLVT share | at most 28% of cells | tile 10.2%, top 3.3%, block 8.7% | r20 |
+| Hold buffers | under 7% of cell area | tile 2.71%, top 6.77% of its own cell area | r20 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | 28.8 ps in a tile, 49.9 ps across the block (flat, SS) | r20 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.558% (VDD), 0.500% (VSS); top 1.65% (VDD), 1.69% (VSS); sum at 1.25x 2.76% (VDD), 2.74% (VSS) | r20 |
+| Power under the virus | | tile 74.6 mW, block 732 mW | r20 |
+| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r20 |
+| Top's own logic | planned 30,000 cells | 74,408 cells after synthesis | r20 |
 
 The IR maps of both levels under the virus are in doc/images
-(hrn_top_VSS_ir.png and the others, from r19); sign-off's own maps of the
+(hrn_top_VSS_ir.png and the others, from r20); sign-off's own maps of the
 top are blank over the tiles, and the maps of the layout tool's network
 (hrn_top_VSS_ir_network.png, hrn_top_VDD_ir_network.png) show the tiles'
 pins over the tile areas as well as the bands.
 
 ## Release
 
-Release 1.0 is commit 4458a5e, made by `make signoff` from a clean
-checkout with build/ empty, in 166 minutes (run r19).
+Release 1.1 is commit 9857898. Its tile was built and signed off from a
+clean checkout of a3452b3 (`make signoff`, whose tile inputs are the
+same); the top's whole sign-off in that run failed on the scan enable's
+slew, and the top was then rebuilt from its ECO stage at 9857898 in the same
+build and signed off again (`make signoff-top own-checks`), run r20.
 
 | Level | Verdict | Figures |
 |---|---|---|
 | hrn_tile | SIGNOFF PASS (27 passed) | setup +12.6 ps, hold +2.0 ps, drop 0.558% / 0.500%, 74.6 mW, 46,388 cells |
-| hrn_top | SIGNOFF FAIL, not signed off: failed ir (VSS drop 1.951%); open sdc, exceptions, constrained, clocks ('tool:') | setup +23.1 ps, hold +1.6 ps, drop 1.660% / 1.951%, 731 mW for the block |
+| hrn_top | SIGNOFF OPEN, not signed off: open sdc, exceptions, constrained, clocks ('tool:') | setup +8.2 ps, hold +1.6 ps, drop 1.65% / 1.69%, 732 mW for the block |
 
 `signoff run --release` was not run, since the top is not PASS. The release
 goes out from this routed database (the hand-off of `make handoff`), and
-the top is not signed off. Rows in signoff/pending at the release, with
-their figures (the rows for the top's drop and the scaled sum were added
-after the run):
+the top is not signed off. Rows in signoff/pending at the release:
 
 - hrn_top:sdc, exceptions, constrained, clocks ('tool:'): the timing audit
-  traces every port one at a time, twice in each mode; on these layouts
-  the inputs went at about 40 a minute, so the four checks need about 8.5
-  hours against the 60-minute time-out. The early check of the placed top
-  passes sdc, constrained and exceptions in CI.
-- hrn_top:ir:drop/VSS: 1.951% against 1.8% at the north band's west end.
-- flat_timing: hold at FF -1.44 ps (func) and -0.81 ps (shift).
-- ir_scaled: VSS 3.064% against 3% at 1.25 times the virus power.
+  traces every port one at a time, twice in each mode; run alone on a core
+  of its own the inputs went at 40 a minute (r20, as in r19), so the four
+  checks need about 8.5 hours against the 60-minute time-out. The early
+  check of the placed top passes sdc, constrained and exceptions in CI.
+- flat_timing: hold at FF -2.26 ps (func) and -2.80 ps (shift).
 
 ## Status
 
@@ -93,28 +94,28 @@ netlists with the RTL, flat timing and clock arrival spread, the cell mix
 checks, the scaled IR check, the IR maps and the drop-path tables, and the
 release run from a clean checkout.
 
-Closed in this round (r18, r19): the tile's VSS drop (one more M6 pair
-along its two top rows, 0.611% to 0.500%), the tile's scan enable slew
-(sinks regrouped to their nearest leaf buffer, and the ECO's slew repair on
-the scan enable tree alone), so the tile's whole run passes; the top's hold
-cells (chains ordered by clock gate, 9.13% to 6.12%, and the top's setup in
-the flow from +5.3 to +21.7 ps); the top's level check.
+Closed in this round (r20): the top's static drop. The M9 straps are drawn
+in one group for each bump column, aligned to its landings, so that every
+landing holds five straps of its net and the end landings' outer VSS strap
+lies next to the end zone's straps, and the bands beyond the end columns
+have M5 twice as dense. The top's VSS drop went from 1.951% to 1.69% and
+VDD from 1.660% to 1.65%, and the scaled sums are 2.76% and 2.74% against
+3%. Earlier (r18, r19): the tile's VSS drop, the tile's scan enable slew,
+the top's hold cells and its level check.
 
 Open, each in signoff/pending with its figure:
 
-- The top's VSS drop, 1.951% against 1.8% (13.7 mV at (9.0, 147.4) um):
-  VSS reaches the north band's west end only down the end zone's M9 straps
-  and across M8 from the middle row's landing. Two placement attempts at
-  the band's end zones did not route to timing, and the end zones'
-  innermost M9 straps, which the grid generator leaves out, took it only to
-  1.889%; none was kept (r19). With it the
-  sum at 1.25 times the virus power is 3.064% on VSS against 3%.
 - sdc, exceptions, constrained and clocks at the top: sign-off's timing
-  audit cannot finish in a run's time ('tool:', rates in r16 and r19).
-- Flat timing misses hold at FF by 1.44 ps (func) and 0.81 ps (shift), at
-  ingress registers and at one tile's first scan register, where the port
-  delays count from the mean over the tiles' registers too; more hold
-  uncertainty at the ingress registers cost 18 ps of setup (r18).
+  audit cannot finish in a run's time ('tool:', rates in r16, r19 and r20).
+- Flat timing misses hold at FF by 2.26 ps (func, 27 ends) and 2.80 ps
+  (shift, 37 ends), where the port delays count from the mean over the
+  tiles' registers too, which reads about 4 ps earlier at FF than the top's
+  own. Three attempts missed it (r18, r20); the top's hold repair now times
+  the ingress inputs 3.5 ps earlier at FF.
+
+The top's setup at SS in sign-off is +8.2 ps, met but below the +10 ps that
+this round aimed for: the denser M5 at the band ends moved the placement,
+and the worst path is an egress ready input with two hold buffers (r20).
 
 Noticed and left: the top's own logic is 74,408 cells against the plan's
 30,000 (within the size limit); the design waits for the next packet end
