@@ -121,8 +121,10 @@ are in the tiles, whose clock reads earlier than the top's own registers:
 at FF the flat reference arrived 3.0 ps before sign-off's (273.1 against
 276.1 ps in the reports of r19). The top's ECO now repairs hold with the
 ingress inputs' data 3.5 ps earlier at FF in both modes, and puts the
-constraints back before its reports. On the second trial's layout this
-added 110 hold buffers (hold cells 6.07% of the top's cell area) and flat
+constraints back before its reports. On the second trial's layout the ECO
+inserted 805 hold buffers, where r19's inserted 254, and took the top's hold
+cells from 6.49% to 6.77% of its cell area (the placement differs from
+r19's, so the share of the earlier inputs in the 805 is not known). Flat
 timing missed hold at FF by 1.81 ps at 24 endpoints (func, port 7's
 ingress skid registers) and by 2.72 ps at 28 (shift, ``egr_ready[0]`` to
 the egress skid register of port 0, which the ECO leaves as it was). For
