@@ -122,7 +122,8 @@ Noticed and left: the top's own logic is 74,408 cells against the plan's
 before it sends a pending response behind a data packet that a wholly
 removed packet cut, so a response could wait as long as traffic stops there
 (r15); the tile's and the top's hold at the fast corner are met by 2 ps or
-less in sign-off; sign-off's rtl check of the tile (its synthesized
+less in sign-off; the top's hold cells are 6.77% of its cell area, near the
+7% limit; sign-off's rtl check of the tile (its synthesized
 netlist against the RTL) noted one of 29,450 compare points settled by
 20,000 random cycles rather than a proof (u_ctrl.step[23]).
 
