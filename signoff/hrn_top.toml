@@ -1,3 +1,7 @@
+# The timing audit of sdc, exceptions, constrained and clocks traces each of the top's 9,697 ports
+# one at a time, before and after the exceptions: at the rate measured alone (40 inputs a minute,
+# run record r20) a mode takes about four hours, past the default time-out of an hour a tool.
+patience = 12
 include = "signoff/hrn_top.limits.toml"
 design = "design.json"
 
