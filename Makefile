@@ -131,10 +131,33 @@ $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(TILE_DIR)/hrn_tile.lef flow/common/extract
 	DEF=$(TOP_DIR)/$*.def SPEF=$@ MACRO_LEFS=$(TILE_DIR)/hrn_tile.lef BUILD_DIR=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	taskset -c $(CPUS) openroad -no_init -exit flow/common/extract.tcl > $(TOP_DIR)/$*.extract.log 2>&1 || { tail -20 $(TOP_DIR)/$*.extract.log; exit 1; }
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) $(HOLD_REPAIR_HOOK) flow/hrn_top/eco.tcl flow/hrn_top/modes.tcl \
-	$(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
+# the tiles' registers are clocked to the top's mean at FF in the align stage; flat clock
+# measurements of the routed and the aligned top, with the tiles from their hand-off, give the
+# buffers' targets and the ECO's lead for flat timing
+$(TOP_DIR)/routed.v $(TOP_DIR)/aligned.v: $(TOP_DIR)/%.v: $(TOP_DIR)/%.odb flow/hrn_top/netlist.tcl $(TOP_FLOW)
+	$(call layout_recipe,hrn_top,netlist,$*.netlist,STAGE=$*)
+
+FLAT_CLOCK_SESSIONS := func.fast shift.fast func.slow
+$(TOP_DIR)/routed.clock.txt $(TOP_DIR)/aligned.clock.txt: $(TOP_DIR)/%.clock.txt: $(TOP_DIR)/%.v $(TOP_DIR)/%.spef \
+	$(TILE_DIR)/handoff/hrn_tile.v flow/hrn_top/flat_clock.tcl flow/common/settings.tcl $(CLOCK_ARRIVAL_HOOK) $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)
+	rm -f $@.part
+	for session in $(FLAT_CLOCK_SESSIONS); do \
+	mode=$${session%.*}; corner=$${session#*.}; \
+	MODE=$$mode CORNER=$$corner SDC=constraints/hrn_top.$$mode.sdc OUT=$@.part BUILD_DIR=$(@D) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TOP_NETLIST=$(TOP_DIR)/$*.v TOP_SPEF=$(TOP_DIR)/$*.spef TILE_NETLIST=$(TILE_DIR)/handoff/hrn_tile.v TILE_SPEF=$(TILE_DIR)/handoff/hrn_tile.spef \
+	$(LAYOUT) flow/hrn_top/flat_clock.tcl > $(TOP_DIR)/$*.clock.$$session.log 2>&1 || { tail -20 $(TOP_DIR)/$*.clock.$$session.log; exit 1; }; \
+	done
+	mv $@.part $@
+
+$(TOP_DIR)/align.stamp: $(TOP_DIR)/routed.odb $(TOP_DIR)/routed.spef $(TOP_DIR)/routed.clock.txt $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) \
+	flow/hrn_top/align.tcl flow/hrn_top/alignment.tcl flow/hrn_top/modes.tcl $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) FORCE ; @$(STAMP)
+$(TOP_DIR)/aligned.odb: $(TOP_DIR)/align.stamp
+	$(call layout_recipe,hrn_top,align,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top) FLAT_CLOCK=$(TOP_DIR)/routed.clock.txt)
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/aligned.odb $(TOP_DIR)/aligned.spef $(TOP_DIR)/aligned.clock.txt $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) $(HOLD_REPAIR_HOOK) \
+	flow/hrn_top/eco.tcl flow/hrn_top/alignment.tcl flow/hrn_top/modes.tcl $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
-	$(call layout_recipe,hrn_top,eco,eco_repair,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
+	$(call layout_recipe,hrn_top,eco,eco_repair,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top) FLAT_CLOCK=$(TOP_DIR)/aligned.clock.txt)
 
 # eco.log holds the whole ECO stage, repair and routing, then the final figures on final.spef
 $(TOP_DIR)/final.timing.rpt: $(TOP_DIR)/final.spef flow/hrn_top/timing.tcl flow/hrn_top/modes.tcl $(TOP_FLOW) $(LATE_FLOW) $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)

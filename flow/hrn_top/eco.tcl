@@ -1,20 +1,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common report.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] alignment.tcl]
 
 # sign-off times hold at the typical corner as well
 dict set tile_views typical $tile_dir/hrn_tile_typical.lib
 set ::clock_tree_built 1
 set modes [list func $sdc_file shift $::env(SHIFT_SDC_FILE)]
-load_timed_stage routed $build_dir/routed.spef $modes {fast typical slow} $tile_lefs $tile_views
+load_timed_stage aligned $build_dir/aligned.spef $modes {fast typical slow} $tile_lefs $tile_views
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# the routed design as sign-off reads it
+# the aligned design as sign-off reads it
 report_clock_skew
 report_port_registers clk
 report_hold_buffers
-report_scene_slacks routed
-report_stage_figures routed
+report_scene_slacks aligned
+report_stage_figures aligned
 
 remove_fillers
 
@@ -74,19 +75,30 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_A
 set hold_margin 1.5
 set setup_margin 8
 
-# flat, the port delays count from the mean over the tiles' registers too, which read 3.0 ps earlier
-# at FF than the top's own (r19). For the repair alone, the ingress inputs' data come that much
-# earlier at FF, with some to spare, so that their registers meet hold in flat timing as well.
-set flat_lead 3.5
-set ingress_ports [get_ports {ing_valid[*] ing_data[*] ing_seg_*}]
-foreach {scene clock} {func_fast clk shift_fast scan_clk} {
+# flat, the port delays count from the mean over the tiles' registers too, which the flat clock
+# measurement of the aligned stage gives. For the repair alone, the inputs' data come earlier at FF
+# in each mode by as much as that mean lies before the top's own, and by a margin for the mean's
+# movement in this stage's reroute (0.5 ps in a trial of r20), so that their registers, the tiles'
+# first scan flops among them, meet hold in flat timing as well.
+set measured [read_flat_clock $::env(FLAT_CLOCK)]
+report_flat_clock aligned $measured
+set reroute_margin 1.0
+set inputs [get_ports {ing_valid[*] ing_data[*] ing_seg_* egr_ready[*] scan_in[*]}]
+set leads {}
+foreach {scene clock mode} {func_fast clk func shift_fast scan_clk shift} {
+    set figures [dict get $measured $mode fast]
+    set lead [expr {max(0.0, [dict get $figures top_mean] - [dict get $figures flat_mean]) + $reroute_margin}]
+    puts [format "flat lead %s: %.2f ps" $scene $lead]
+    lappend leads $scene $clock $lead
+}
+foreach {scene clock lead} $leads {
     set_mode $scene
-    set_input_delay {*}[at_mean_arrival $clock] -min -$flat_lead $ingress_ports
+    set_input_delay {*}[at_mean_arrival $clock] -min -$lead $inputs
 }
 source $::env(HOLD_REPAIR_HOOK)
-foreach {scene clock} {func_fast clk shift_fast scan_clk} {
+foreach {scene clock lead} $leads {
     set_mode $scene
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 $ingress_ports
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $inputs
 }
 set_mode func_fast
 report_hold_buffers
