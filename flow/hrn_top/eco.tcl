@@ -96,6 +96,54 @@ foreach {scene clock lead} $leads {
     set_input_delay {*}[at_mean_arrival $clock] -min -$lead $inputs
 }
 source $::env(HOLD_REPAIR_HOOK)
+
+# Hold delay on the slowest paths at SS that their ends no longer need: the tail of a path may carry
+# a hold buffer for a branch that later repair padded on its own. A hold buffer on such a path goes
+# if the worst hold path through it, in every fast and typical scene (the flat lead still applied),
+# keeps the hold margin and 1 ps more once the buffer's own delay is taken off.
+proc hold_buffers_on_slow_paths {scene below} {
+    set found {}
+    foreach path [find_timing_paths -path_delay max -slack_max $below -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne "" && [string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+                dict set found [get_full_name $cell] 1
+            }
+        }
+    }
+    dict keys $found
+}
+proc hold_room_without {name scenes} {
+    set room 1e9
+    foreach scene $scenes {
+        set_mode $scene
+        # the worst path of each path group through the buffer
+        foreach path [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1 -endpoint_path_count 1] {
+            set at {}
+            foreach point [get_property $path points] { dict set at [get_full_name [get_property $point pin]] [get_property $point arrival] }
+            if {![dict exists $at $name/A] || ![dict exists $at $name/Y]} { return -1e9 }
+            set delay [expr {[dict get $at $name/Y] - [dict get $at $name/A]}]
+            set room [expr {min($room, [get_property $path slack] - $delay)}]
+        }
+    }
+    return $room
+}
+# one at a time, so that two buffers on one path are judged each after the other's removal
+set recover_below 15
+set_mode func_slow
+set removed 0
+foreach name [hold_buffers_on_slow_paths func_slow $recover_below] {
+    set room [hold_room_without $name {func_fast shift_fast func_typical shift_typical}]
+    puts [format "hold buffer %s on a path under %.0f ps at SS: %.1f ps of hold left without it" $name $recover_below $room]
+    if {$room >= $hold_margin + 1.0} {
+        set cell [get_cells $name]
+        if {[llength $cell] == 1} { remove_buffers $cell; incr removed }
+    }
+}
+set_mode func_slow
+puts "hold buffers removed from slow paths: $removed"
+
 foreach {scene clock lead} $leads {
     set_mode $scene
     set_input_delay {*}[at_mean_arrival $clock] -min 0 $inputs
