@@ -277,6 +277,13 @@ trunk. The top's trunk is balanced against the tile's insertion delay from
 the tile's timing view. Skew must stay within 60 ps inside a tile and 120 ps
 across the block.
 
+After routing, the align stage measures the tiles' registers against the
+top's flat (the routed top with each tile's hand-off netlist and parasitics)
+and puts one clock buffer at each tile's clock pin, sized so that the tile's
+registers come nearest the top's mean arrival at FF, since the port delays
+count from the mean over all registers in flat timing and over the top's own
+in the top's timing (run r21).
+
 Routing layers
 ~~~~~~~~~~~~~~
 

@@ -259,6 +259,36 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - 15,921 (own)
+   * - r21
+     - 300a275
+     - top
+     - the layout of r20; whole sign-off with a patience of 12 (PASS)
+     - sign-off +8.2
+     - 0
+     - sign-off +1.6
+     - -
+     - 0
+     - 15,921 (own)
+   * - r21
+     - db672ee
+     - top
+     - align stage, ECO, GDS, hand-off; sign-off slack and electrical; flat timing
+     - +11.9 (sign-off +9.8)
+     - 0
+     - +1.6 (sign-off +1.6)
+     - 0
+     - 0
+     - 15,911 (own)
+   * - r21
+     - 8fa4e9b
+     - top
+     - ECO with hold buffers off the slowest paths, GDS, hand-off; sign-off slack and electrical; flat timing
+     - +15.1 (sign-off +13.7)
+     - 0
+     - +1.6 (sign-off +1.6)
+     - 0
+     - 0
+     - 15,911 (own)
 
 Records
 -------
@@ -283,3 +313,4 @@ Records
 - r18-tile-edge-straps.rst: the tile's north-edge pair, its scan enable leaves and ECO slew repair, and the top's chain order by clock gate.
 - r19-release-run.rst: the release run from a clean checkout, the top's VSS drop at the north band's west end, and the timing audit's rate.
 - r20-top-grid-columns.rst: the top's M9 straps by bump column and denser M5 at the band ends, flat timing's third attempt, and the release run.
+- r21-tile-clock-alignment.rst: the tiles' clocks aligned to the top's registers (flat timing met), hold buffers off the slowest paths at SS, and the top's whole sign-off with its timing audit.
