@@ -122,10 +122,12 @@ Open:
   passing, has not been done: the release joins the tile's clean-checkout
   run (r20) with the top's whole run (r21) on the same build, and the fix
   for flat timing came after it.
-- The layout of main's HEAD has not had the top's whole sign-off; the
-  trials of r21 ran sign-off's slack and electrical checks, flat timing,
-  the cell checks and, in continuous integration, equivalence. Its flat
-  timing and setup figures above are those of HEAD, not of the release.
+- The layout of main's HEAD has not had the top's whole sign-off. Sign-off
+  with --only on its clean build passed 19 checks (slack, electrical,
+  drop, power, LVS, equivalence, gate simulation, routing, levels and
+  more; r21); its DRC and the timing audit's four checks are not run. Its
+  flat timing and setup figures above are those of HEAD, not of the
+  release.
 
 Noticed and left: the top's own logic is 74,408 cells against the plan's
 30,000 (within the size limit); the design waits for the next packet end
