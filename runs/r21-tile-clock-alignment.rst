@@ -1,5 +1,5 @@
 r21: the tiles' clocks aligned to the top's registers, hold buffers off the slowest paths, and the top's whole sign-off with its timing audit
-============================================================================================================================================
+=============================================================================================================================================
 
 Three things happened in this round: the top's whole sign-off ran with a
 patience of 12 on the layouts of release run r20, so that its timing audit
