@@ -225,9 +225,14 @@ include scripts/own_checks.mk
 include scripts/timing_checks.mk
 
 # the whole sign-off: both levels from a clean build to GDS and hand-off, the sign-off command on
-# each, then the project's own checks; every part runs, and the target fails if any part failed
+# each, then the project's own checks; every part runs, and the target fails if any part failed.
+# The tile's sign-off runs on its own cores while the top is laid out, since the top's flow reads
+# only the tile's views; the top's sign-off then starts alone.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_CPUS ?= 7-14
+TILE_SIGNOFF_CORES ?= 6
+TILE_SIGNOFF_CPUS ?= 8-14
 IR_SIGNOFF_DIR = $(SIGNOFF_OUT)
 
 .PHONY: signoff signoff-tile signoff-top own-checks
@@ -244,9 +249,11 @@ own-checks:
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; exit $$status
 
 signoff:
-	$(MAKE) flow-route handoff
+	$(MAKE) gds-tile handoff-tile
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	taskset -c $(TILE_SIGNOFF_CPUS) $(MAKE) signoff-tile SIGNOFF_CORES=$(TILE_SIGNOFF_CORES) & tile_signoff=$$!; \
+	$(MAKE) gds-top handoff-top || status=1; \
+	wait $$tile_signoff || status=1; \
+	taskset -c $(SIGNOFF_CPUS) $(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
