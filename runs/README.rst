@@ -289,6 +289,26 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 0
      - 15,911 (own)
+   * - r22
+     - 9b04aa9
+     - tile
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (PASS)
+     - +4.2 (sign-off +12.6)
+     - 0
+     - +2.7 (sign-off +2.0)
+     - -
+     - 0
+     - 7,232
+   * - r22
+     - 9b04aa9
+     - top
+     - same run: GDS, hand-off, whole sign-off with its timing audit (PASS), own checks (pass)
+     - +15.1 (sign-off +13.7)
+     - 0
+     - +1.6 (sign-off +1.6)
+     - -
+     - 0
+     - 15,911 (own)
 
 Records
 -------
@@ -314,3 +334,4 @@ Records
 - r19-release-run.rst: the release run from a clean checkout, the top's VSS drop at the north band's west end, and the timing audit's rate.
 - r20-top-grid-columns.rst: the top's M9 straps by bump column and denser M5 at the band ends, flat timing's third attempt, and the release run.
 - r21-tile-clock-alignment.rst: the tiles' clocks aligned to the top's registers (flat timing met), hold buffers off the slowest paths at SS, and the top's whole sign-off with its timing audit.
+- r22-whole-signoff.rst: one make signoff of both levels from a clean checkout, SIGNOFF PASS at both and every own check passing.

@@ -12,74 +12,71 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 ![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), under the M8 and M9 meshes](doc/images/hrn_top_routed.png)
 
 The RTL is frozen at commit f0a9128. Both levels are routed and streamed at
-full size. **Release 1.2** is commit 300a275: the tile is **SIGNOFF PASS**
-(release run r20, a clean checkout of a3452b3 with the same tile inputs) and
-the top is **SIGNOFF PASS** in a whole sign-off with a patience of 12 (run
-r21, on the build of r20, whose top comes from 9857898; 300a275 adds only
-the patience). Its flat timing, one of the project's own checks, missed hold
-at FF by 2.26 ps. The commits after the release (db672ee, 8fa4e9b) add the
-top's align stage and a hold-buffer recovery in its ECO, which meet flat
-timing and raise the top's setup margin in trials and in continuous
-integration; the top's whole sign-off on that layout has not run yet. See
-Release and Status.
+full size. **Release 1.3** is commit 9b04aa9: one `make signoff` from a
+clean checkout of it (run r22, build/ empty) built both levels, gave
+**SIGNOFF PASS** at hrn_tile (27 passed) and at hrn_top (29 passed, its
+timing audit included), and every one of the project's own checks passed,
+flat timing among them; it took 2 h 11 min. Commits after 9b04aa9 change only
+recorded figures, pictures and documents. See Release and Status.
 
 ## Targets and results
 
-Figures come from the release runs r20 (the tile, and the top's layout) and
-r21 (the top's whole sign-off), unless a cell names main's HEAD: those come
-from the trials of r21 and the continuous-integration build of commit
-8fa4e9b (runs/r21-tile-clock-alignment.rst), which no whole sign-off has
-judged. Commits after 8fa4e9b change only the pending list, recorded figures
-and documents. Bench figures come from the RTL of f0a9128 with the bench of
-that commit, as sign-off ran it. The runs are described in runs/.
+Figures come from release run r22 (a clean checkout of 9b04aa9, `make
+signoff`: runs/r22-whole-signoff.rst), unless the Run column names another
+run. Bench figures come from the RTL of f0a9128 with the bench of that
+commit, as sign-off ran it in r22. The runs are described in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | release: sign-off tile +12.6 ps, top +8.2 ps, flat +10.9 ps; HEAD: top +13.7 ps (sign-off --only slack), flat +10.85 ps | r20, r21 |
-| Hold at SS and FF | met, uncertainty 8 ps | release: sign-off tile +2.0 ps, top +1.6 ps (both modes, every corner); flat -2.26 ps (func) and -2.80 ps (shift) at FF, missed; HEAD: top +1.6 ps (sign-off --only slack), flat +1.99 ps (func) and +1.64 ps (shift) | r20, r21 |
-| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r20 |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +12.6 ps, top +13.7 ps; flat +10.85 ps | r22 |
+| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +2.0 ps, top +1.6 ps (both modes, every corner); flat +1.99 ps (func) and +1.64 ps (shift) at FF | r22 |
+| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r22 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s in both packet orders | r17 |
-| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r20 |
-| Tile utilization at the start of placement | 62% | 62.0% | r02 |
-| Channels between tiles | at most 12 um | 8.02 um | r02 |
-| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r20 |
-| Scan chain balance | within 5% | tile 0.04%, top 0.12% | r20 |
-| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at both levels | r20, r21 |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r20 |
-| SLVT share | at most 28% of cells | tile 10.2%, top 3.3%, block 8.7% | r20 |
-| Hold buffers | under 7% of cell area | release: tile 2.71%, top 6.77%; HEAD: top 6.71% | r20, r21 |
-| Clock skew | 60 ps in a tile, 120 ps across the block | release: 28.8 ps in a tile, 49.9 ps across the block (flat, SS); HEAD: 28.8 and 53.6 ps | r20, r21 |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.558% (VDD), 0.500% (VSS); top 1.65% (VDD), 1.69% (VSS); sum at 1.25x 2.76% (VDD), 2.74% (VSS) | r20, r21 |
-| Power under the virus | | tile 74.6 mW, block 732 mW | r20, r21 |
-| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r20 |
-| Top's own logic | planned 30,000 cells | 74,408 cells after synthesis | r20 |
+| Egress throughput in sign-off's bench | at least 6,400 Gb/s | 6,400 Gb/s at both levels | r22 |
+| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r22 |
+| Tile utilization at the start of placement | 62% | 62.0% | r22 |
+| Channels between tiles | at most 12 um | 8.02 um | r22 |
+| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r22 |
+| Scan chain balance | within 5% | tile 0.0%, top 0.1% | r22 |
+| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at both levels | r22 |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r22 |
+| SLVT share | at most 28% of cells | tile 10.16%, top 3.27% | r22 |
+| Hold buffers | under 7% of cell area | tile 2.71%, top 6.71% | r22 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | 28.8 ps in a tile, 53.6 ps across the block (flat, SS) | r22 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.558% (VDD), 0.500% (VSS); top 1.652% (VDD), 1.691% (VSS); sum at 1.25x 2.763% (VDD), 2.739% (VSS) | r22 |
+| Power under the virus | | tile 74.6 mW, block 732.2 mW | r22 |
+| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r22 |
+| Top's own logic | planned 30,000 cells | 74,408 cells after synthesis | r22 |
 
 The IR maps of both levels under the virus are in doc/images
-(hrn_top_VSS_ir.png and the others, from r20); sign-off's own maps of the
-top are blank over the tiles, and the maps of the layout tool's network
-(hrn_top_VSS_ir_network.png, hrn_top_VDD_ir_network.png) show the tiles'
-pins over the tile areas as well as the bands.
+(hrn_top_VSS_ir.png and the others; the tile's from r20, whose maps r22
+drew again byte for byte, the top's from r22). Sign-off's own maps of the
+top are blank over the tiles; the maps of the layout tool's network
+(hrn_top_VSS_ir_network.png, hrn_top_VDD_ir_network.png, from `make
+ir-path` on the build of r22) show the tiles' pins over the tile areas as
+well as the bands.
 
 ## Release
 
-Release 1.2 is commit 300a275. Its tile was built and signed off from a
-clean checkout of a3452b3 (`make signoff`, whose tile inputs are the same);
-the top was rebuilt from its ECO stage at 9857898 in the same build (r20),
-and signed off whole at 300a275, whose only change is the top's sign-off
-patience of 12 (`make signoff-top`, r21).
+Release 1.3 is commit 9b04aa9. A clean clone of it, with build/ an empty
+folder, ran `make signoff THREADS=8 CPUS=0-7` (r22): the flow and hand-off
+of both levels, the sign-off command on each level with `--record`, and
+the project's own checks, with exit status 0.
 
 | Level | Verdict | Figures |
 |---|---|---|
-| hrn_tile | SIGNOFF PASS (27 passed, r20) | setup +12.6 ps, hold +2.0 ps, drop 0.558% / 0.500%, 74.6 mW, 46,388 cells |
-| hrn_top | SIGNOFF PASS (29 passed, r21) | setup +8.2 ps, hold +1.6 ps, drop 1.65% / 1.69%, 732 mW for the block, 100,904 placed cells |
+| hrn_tile | SIGNOFF PASS (27 passed, r22) | setup +12.6 ps, hold +2.0 ps, drop 0.558% / 0.500%, 74.6 mW, 46,388 cells |
+| hrn_top | SIGNOFF PASS (29 passed, r22) | setup +13.7 ps, hold +1.6 ps, drop 1.652% / 1.691%, 732.2 mW for the block, 100,739 placed cells |
 
-Both levels are SIGNOFF PASS in whole runs at the limits in the lock.
-`signoff run --release` was not run: it is one more whole run of each
-level, and the top's takes over four hours. The project's own checks at the
-release pass but flat timing, which missed hold at FF by 2.26 ps (func) and
-2.80 ps (shift) and was listed in signoff/pending then; main's HEAD meets it
-(see Status). The release goes out from the routed database of r20 (the
-hand-off of `make handoff`).
+Both levels are SIGNOFF PASS in whole runs at the limits in the lock, and
+signoff/pending has no open row. `signoff run --release` was not run (neither
+level's configuration lists a fault case); the release is the `make
+signoff` run itself. The release goes out from the
+routed databases of that run (the hand-off of `make handoff`).
+
+Release 1.2 (commit 300a275) joined the tile's clean-checkout run (r20)
+with the top's whole run on the same build (r21); its flat timing missed
+hold at FF by 2.26 ps.
 
 ## Status
 
@@ -95,53 +92,39 @@ equivalence of both final netlists with the RTL, flat timing and clock
 arrival spread, the cell mix checks, the scaled IR check, the IR maps and
 the drop-path tables, and the release runs from a clean checkout.
 
-Closed in this round (r21):
+Closed in this round (r22):
 
-- The top's timing audit (sdc, exceptions, constrained, clocks): with a
-  patience of 12 in the top's sign-off configuration, the top's whole
-  sign-off finished in 4 h 24 min and passed all 29 checks (r21); the four
-  'tool:' rows are gone.
-- Flat timing, on main's HEAD: the tiles' registers were clocked 6.7 ps
-  before the top's on average at FF (2.7 to 14.8 ps by tile), and flat timing
-  counts the port delays from the mean over all registers. The top's align
-  stage measures both means flat and puts a clock buffer at each tile's clock
-  pin (six of eight), and the ECO's hold repair leads the inputs by the
-  measured rest. Flat hold at FF went from -2.26 to +1.99 ps (func) and from
-  -2.80 to +1.64 ps (shift), with fewer hold buffers (637 against 805).
-- The top's setup margin, on main's HEAD: the ECO takes hold buffers off
-  the slowest paths at SS where hold keeps its margin without them (three
-  of six). Sign-off's setup at SS (--only slack) went from +8.2 to +13.7 ps;
-  the tile has +12.6 ps.
+- One `make signoff` of both levels from a clean checkout, with every own
+  check passing (r22). The `signoff` target runs the tile's sign-off on
+  cores of its own while the top's flow runs, since the top reads only the
+  tile's views; the whole run took 2 h 11 min, of which the top's sign-off
+  1 h 48 min, its timing audit going through about 190 to 205 of the top's
+  inputs a minute in each mode on an otherwise idle machine.
+- The layout with the tiles' clock alignment and the ECO's hold-buffer
+  recovery (r21) has had its whole sign-off: top setup +13.7 ps at SS
+  (release 1.2: +8.2), hold +1.6 ps at FF, flat hold +1.99 ps (func) and
+  +1.64 ps (shift) at FF.
 
-Earlier: the top's static drop (r20), the tile's drop, scan enable slew,
-the top's hold cells and its level check (r18, r19).
+Earlier: the top's timing audit and flat timing (r21), the top's static
+drop (r20), the tile's drop, scan enable slew, the top's hold cells and its
+level check (r18, r19).
 
-Open:
-
-- A clean `make signoff` of both levels in one run, with every own check
-  passing, has not been done: the release joins the tile's clean-checkout
-  run (r20) with the top's whole run (r21) on the same build, and the fix
-  for flat timing came after it.
-- The layout of main's HEAD has not had the top's whole sign-off. Sign-off
-  with --only on its clean build passed 19 checks (slack, electrical,
-  drop, power, LVS, equivalence, gate simulation, routing, levels and
-  more; r21); its DRC and the timing audit's four checks are not run. Its
-  flat timing and setup figures above are those of HEAD, not of the
-  release.
+Open: nothing in signoff/pending.
 
 Noticed and left: the top's own logic is 74,408 cells against the plan's
 30,000 (within the size limit); the design waits for the next packet end
 before it sends a pending response behind a data packet that a wholly
 removed packet cut, so a response could wait as long as traffic stops there
 (r15); the tile's and the top's hold at the fast corner are met by 2 ps or
-less in sign-off; the top's hold cells are 6.77% of its cell area at the
-release and 6.71% on HEAD, near the 7% limit; in shift mode the tiles' clocks arrive in another order than in
-func mode, so after the align stage u_tile0 to u_tile2 lie 10 to 11 ps after
+less in sign-off; the top's hold cells are 6.71% of its cell area, near
+the 7% limit; in shift mode the tiles' clocks arrive in another order than
+in func mode, so after the align stage u_tile0 to u_tile2 lie 10 to 11 ps after
 the top's registers there (r21); sign-off's rtl check of the tile (its
 synthesized netlist against the RTL) noted one of 29,450 compare points
 settled by 20,000 random cycles rather than a proof (u_ctrl.step[23]); the
-top's whole sign-off took 4 h 24 min with its timing audit, so a clean
-`make signoff` of both levels does not fit in one working session.
+top's timing audit ran about five times faster in r22 than in r21 (190 to
+205 against 26 to 43 inputs a minute), on another machine of the same kind
+and with nothing beside it, so its time depends much on the machine.
 
 ## Use
 
