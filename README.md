@@ -143,7 +143,7 @@ failed`.
 | `make flow-route` | both levels from synthesis to GDS, the tile's views in between |
 | `make handoff` | netlists, SPEF, constraints, GDS, the bump map and the tile's LEF and Liberty in build/LEVEL/handoff |
 | `make scan-chains-tile`, `scan-chains-top` | the scan chain files of the hand-off |
-| `make signoff` | the flow and hand-off, the sign-off command on both levels (`--record`), then the project's own checks |
+| `make signoff` | the flow and hand-off, the sign-off command on both levels (`--record`; the tile's beside the top's flow), then the project's own checks |
 | `make own-checks` | floorplan, scan, reset, cell mix, flat timing, skew, scaled IR and IR maps |
 | `make ir-path` | the drop along each rail's worst path, layer by layer, at both levels |
 | `make equivalence-tile`, `equivalence-top` | proves the final netlist equal to the RTL |
