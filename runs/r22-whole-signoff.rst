@@ -1,5 +1,5 @@
 r22: one make signoff of both levels from a clean checkout
-===========================================================
+==========================================================
 
 The release run of commit 9b04aa9: a clean clone, with build/ an empty
 folder, ran ``make signoff THREADS=8 CPUS=0-7``, that is the flow of both
