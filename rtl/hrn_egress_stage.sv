@@ -14,6 +14,7 @@ module hrn_egress_stage
   input  logic [SEGS*POS_W-1:0]   out_seg_start,
   input  logic [SEGS*POS_W-1:0]   out_seg_end,
   input  logic [SEGS*DELTA_W-1:0] out_seg_delta,
+  input  logic                    out_gap,
 
   input  logic                    rsp_valid,
   output logic                    rsp_take,
@@ -26,6 +27,7 @@ module hrn_egress_stage
   input  logic [SEGS*DELTA_W-1:0] rsp_seg_delta,
   output logic                    rsp_left,
   input  logic                    cut_wait,
+  input  logic                    gap_wait,
 
   output logic                    egr_valid,
   input  logic                    egr_ready,
@@ -45,6 +47,7 @@ module hrn_egress_stage
   logic [WORD_W-1:0] main_word;
   logic [WORD_W-1:0] skid_word;
   logic              main_response;
+  logic              skid_response;
   logic              main_valid;
   logic              skid_valid;
   logic              ready_reg;
@@ -64,7 +67,7 @@ module hrn_egress_stage
   logic              main_clk;
   logic              skid_clk;
 
-  // arrivals: the tile's word, or the response in a cycle that the tile leaves free between packets
+  // arrivals: the tile's word, or the response in a cycle that the tile leaves free
   assign out_ready = ready_reg;
   assign tile_take = out_valid & ready_reg;
   assign tile_word = {out_seg_delta, out_seg_end, out_seg_start, out_seg_eop, out_seg_sop, out_seg_valid, out_data};
@@ -86,17 +89,19 @@ module hrn_egress_stage
   assign main_free = ~main_valid | leave;
   assign rsp_left = leave & main_response;
 
-  // A data packet cut by a configuration start never ends on the egress, and a held configuration
-  // packet may wait for this response. Once the tile has offered nothing for 32 cycles with out_ready
-  // high, every byte of the cut packet has left, so the stream counts as between packets.
+  // A data packet that a start has cut never ends on the egress, and a held configuration packet
+  // may wait for this response. Once the tile has offered nothing for 32 cycles with out_ready high,
+  // every byte of the cut packet has left, so the stream counts as between packets.
   assign drained = &drain_count;
 
-  // the response goes straight into the output register, so the skid entry holds only tile words
-  assign rsp_take = rsp_valid & ~out_valid & ~skid_valid & main_free & (~stream_open | drained);
+  // The response takes a free cycle as a tile word would, into the skid entry if the output register
+  // is held. Once the gap is requested it takes only the free cycle that the tile marks for it, or
+  // the drained stream behind a cut packet, so that no word is closed for a response that has left.
+  assign rsp_take = rsp_valid & ~out_valid & ready_reg & (gap_wait ? (out_gap | drained) : (~stream_open | drained));
   assign arrival = tile_take | rsp_take;
 
   assign main_valid_next = main_free ? (skid_valid | arrival) : 1'b1;
-  assign skid_valid_next = ~main_free & (skid_valid | tile_take);
+  assign skid_valid_next = ~main_free & (skid_valid | arrival);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,7 +128,7 @@ module hrn_egress_stage
   end
 
   assign main_enable = main_free | ~rst_n;
-  assign skid_enable = tile_take | ~rst_n;
+  assign skid_enable = arrival | ~rst_n;
 
   hrn_clock_gate u_main_gate (
     .clk         (clk),
@@ -146,16 +151,24 @@ module hrn_egress_stage
   always_ff @(posedge main_clk) begin
     if (skid_valid) begin
       main_word <= skid_word;
+      main_response <= skid_response;
     end else if (tile_word_valid) begin
       main_word <= tile_word;
+      main_response <= 1'b0;
     end else begin
       main_word <= response_word;
+      main_response <= 1'b1;
     end
-    main_response <= ~skid_valid & ~tile_word_valid;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_word <= tile_word;
+    if (tile_word_valid) begin
+      skid_word <= tile_word;
+      skid_response <= 1'b0;
+    end else begin
+      skid_word <= response_word;
+      skid_response <= 1'b1;
+    end
   end
 
   assign {egr_seg_delta, egr_seg_end, egr_seg_start, egr_seg_eop, egr_seg_sop, egr_seg_valid, egr_data} = main_word;

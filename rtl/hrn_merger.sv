@@ -7,6 +7,7 @@ module hrn_merger
   input  logic                          advance,
 
   input  logic                          s3_emit,
+  input  logic                          s3_gap,
   input  logic [SLOTS-1:0]              s3_slot_on,
   input  logic [SLOTS-1:0][LANE_W-1:0]  s3_slot_low,
   input  logic [SLOTS-1:0][LANE_W-1:0]  s3_slot_high,
@@ -21,6 +22,8 @@ module hrn_merger
   input  logic [SLOTS-1:0][DATA_W-1:0]  rotated,
 
   output logic                          out_valid,
+  output logic                          out_gap,
+  output logic                          pipe_busy,
   output logic [DATA_W-1:0]             out_data,
   output logic [SEGS-1:0]               out_seg_valid,
   output logic [SEGS-1:0]               out_seg_sop,
@@ -162,6 +165,7 @@ module hrn_merger
 
   // S4 and S5 registers beside the shifters
   logic                         s4_emit;
+  logic                         s4_gap;
   logic [SLOTS-1:0]             s4_slot_on;
   logic [SLOTS-1:0][LANE_W-1:0] s4_slot_low;
   logic [SLOTS-1:0][LANE_W-1:0] s4_slot_high;
@@ -173,6 +177,7 @@ module hrn_merger
   logic [SEGS-1:0][DELTA_W-1:0] s4_delta;
 
   logic                         s5_emit;
+  logic                         s5_gap;
   logic [SLOTS-1:0]             s5_slot_on;
   logic [SLOTS-1:0][LANE_W-1:0] s5_slot_low;
   logic [SLOTS-1:0][LANE_W-1:0] s5_slot_high;
@@ -186,22 +191,26 @@ module hrn_merger
   always_ff @(posedge pipe_clk) begin
     if (reset) begin
       s4_emit <= 1'b0;
+      s4_gap <= 1'b0;
       s4_slot_on <= '0;
       s4_valid <= '0;
       s4_sop <= '0;
       s4_eop <= '0;
       s5_emit <= 1'b0;
+      s5_gap <= 1'b0;
       s5_slot_on <= '0;
       s5_valid <= '0;
       s5_sop <= '0;
       s5_eop <= '0;
     end else begin
       s4_emit <= s3_emit;
+      s4_gap <= s3_gap;
       s4_slot_on <= s3_slot_on;
       s4_valid <= word_valid;
       s4_sop <= word_sop;
       s4_eop <= word_eop;
       s5_emit <= s4_emit;
+      s5_gap <= s4_gap;
       s5_slot_on <= s4_slot_on;
       s5_valid <= s4_valid;
       s5_sop <= s4_sop;
@@ -221,6 +230,8 @@ module hrn_merger
     s5_end <= s4_end;
     s5_delta <= s4_delta;
   end
+
+  assign pipe_busy = s4_emit | s5_emit;
 
   // S6: every window lane takes the residue, one slot's byte, or zero
   logic [SLOTS-1:0][WINDOW-1:0] take;
@@ -252,11 +263,13 @@ module hrn_merger
   always_ff @(posedge pipe_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
+      out_gap <= 1'b0;
       out_seg_valid <= '0;
       out_seg_sop <= '0;
       out_seg_eop <= '0;
     end else begin
       out_valid <= s5_emit;
+      out_gap <= s5_gap;
       out_seg_valid <= s5_valid;
       out_seg_sop <= s5_sop;
       out_seg_eop <= s5_eop;

@@ -6,6 +6,7 @@ module hrn_prefix_residue
   input  logic                          scan_en,
   input  logic                          advance,
   input  logic                          rsp_gap_req,
+  input  logic                          idle_long,
 
   input  logic                          s2_valid,
   input  logic [DATA_W-1:0]             s2_data,
@@ -16,9 +17,11 @@ module hrn_prefix_residue
   input  logic [SEGS-1:0][SEGS-1:0][SUM_W-1:0] s2_jump_data,
 
   output logic                          front_stall,
+  output logic                          residue_held,
 
   output logic [DATA_W-1:0]             s3_data,
   output logic                          s3_emit,
+  output logic                          s3_gap,
   output logic [SLOTS-1:0]              s3_slot_on,
   output logic [SLOTS-1:0][POS_W-1:0]   s3_slot_rotate,
   output logic [SLOTS-1:0][LANE_W-1:0]  s3_slot_low,
@@ -98,12 +101,15 @@ module hrn_prefix_residue
     end
   end
 
-  // a response gap closes the word after the next packet end
+  // A response gap closes the word after the next packet end, and its free cycle is marked, since
+  // the egress staging sends the response in that cycle only. No gap starts once the tile has been
+  // idle for 28 cycles: the egress staging may then send the response behind a cut packet at the
+  // 32nd, and a free cycle made later could reach it after the response has left.
   logic gap_mode;
   logic free_cycle;
   logic [SEGS-1:0] blocked;
 
-  assign gap_mode = gap_request & ~gap_done;
+  assign gap_mode = gap_request & ~gap_done & ~idle_long;
   assign free_cycle = gap_mode & ~open & fill_zero;
 
   always_comb begin
@@ -246,6 +252,7 @@ module hrn_prefix_residue
   end
 
   assign front_stall = s2_valid & ~word_done;
+  assign residue_held = ~fill_zero;
 
   // segments that reach into the upper word become the residue's segments
   logic [SEGS-1:0] piece_beyond;
@@ -442,10 +449,12 @@ module hrn_prefix_residue
   always_ff @(posedge step_clk) begin
     if (reset) begin
       s3_emit <= 1'b0;
+      s3_gap <= 1'b0;
       s3_slot_on <= '0;
       s3_piece_on <= '0;
     end else begin
       s3_emit <= ~free_cycle & ~empty_window;
+      s3_gap <= free_cycle;
       for (int s = 0; s < SLOTS; s++) begin
         s3_slot_on[s] <= placed[slot_segment[s]] & s2_seg[slot_segment[s]].nonempty;
       end

@@ -34,7 +34,9 @@ module hrn_seg_decoder
   output logic [SEGS-1:0][SUM_W-1:0]    s2_end_sum,
   output logic [SEGS-1:0][SUM_W-1:0]    s2_data_sum,
   output logic [SEGS-1:0][SEGS-1:0][SUM_W-1:0] s2_jump_end,
-  output logic [SEGS-1:0][SEGS-1:0][SUM_W-1:0] s2_jump_data
+  output logic [SEGS-1:0][SEGS-1:0][SUM_W-1:0] s2_jump_data,
+
+  output logic                          tail_cut
 );
 
   // open packet carried between words
@@ -292,6 +294,36 @@ module hrn_seg_decoder
       for (int j = k + 1; j < SEGS; j++) begin
         is_last[k] &= ~seg_on[j];
       end
+    end
+  end
+
+  // The output stream stands inside a packet that a start has cut when a start without kept bytes
+  // came after the last kept segment, and that segment left its packet open. Such a packet never
+  // ends, so the egress staging may send a response behind it once the tile has drained.
+  logic tail_open;
+  logic tail_open_next;
+  logic tail_cut_next;
+
+  always_comb begin
+    tail_open_next = tail_open;
+    tail_cut_next = tail_cut;
+    for (int k = 0; k < SEGS; k++) begin
+      if (seg_on[k] && nonempty[k]) begin
+        tail_open_next = ~s1_seg_eop[k];
+        tail_cut_next = 1'b0;
+      end else if (seg_on[k] && sop[k]) begin
+        tail_cut_next = tail_open_next;
+      end
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
+    if (reset) begin
+      tail_open <= 1'b0;
+      tail_cut <= 1'b0;
+    end else begin
+      tail_open <= tail_open_next;
+      tail_cut <= tail_cut_next;
     end
   end
 

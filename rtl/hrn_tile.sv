@@ -29,6 +29,8 @@ module hrn_tile
   output logic [SEGS*POS_W-1:0]   out_seg_start,
   output logic [SEGS*POS_W-1:0]   out_seg_end,
   output logic [SEGS*DELTA_W-1:0] out_seg_delta,
+  output logic                    out_gap,
+  output logic                    out_cut,
 
   output logic                    cfg_rsp_valid,
   output logic                    cfg_rsp_last,
@@ -158,6 +160,23 @@ module hrn_tile
     skid <= incoming;
   end
 
+  logic pipe_busy;
+  logic stall_cycle;
+
+  // idle cycles at the output, counted as the egress staging counts them
+  logic [4:0] idle_count;
+  logic       idle_long;
+
+  assign idle_long = idle_count == 5'd28;
+
+  always_ff @(posedge clk) begin
+    if (reset || out_valid || !out_ready) begin
+      idle_count <= '0;
+    end else if (!idle_long) begin
+      idle_count <= idle_count + 5'd1;
+    end
+  end
+
   // S2: segment decoder, with the control unit beside it
   logic                          setting_enable;
   logic signed [7:0]             setting_min;
@@ -201,7 +220,8 @@ module hrn_tile
     .s2_end_sum      (s2_end_sum),
     .s2_data_sum     (s2_data_sum),
     .s2_jump_end     (s2_jump_end),
-    .s2_jump_data    (s2_jump_data)
+    .s2_jump_data    (s2_jump_data),
+    .tail_cut        (out_cut)
   );
 
   hrn_ctrl u_ctrl (
@@ -217,7 +237,7 @@ module hrn_tile
     .s1_req_min     (s1.req_min),
     .s1_req_max     (s1.req_max),
     .seg_counts     (seg_counts),
-    .stall_cycle    (out_valid & ~out_ready),
+    .stall_cycle    (stall_cycle),
     .setting_enable (setting_enable),
     .setting_min    (setting_min),
     .setting_max    (setting_max),
@@ -227,6 +247,8 @@ module hrn_tile
   );
 
   // S3: fill recurrence
+  logic                          residue_held;
+  logic                          s3_gap;
   logic [DATA_W-1:0]             s3_data;
   logic                          s3_emit;
   logic [SLOTS-1:0]              s3_slot_on;
@@ -247,6 +269,7 @@ module hrn_tile
     .scan_en         (scan_en),
     .advance         (advance),
     .rsp_gap_req     (rsp_gap_req),
+    .idle_long       (idle_long),
     .s2_valid        (s2_valid),
     .s2_data         (s2_data),
     .s2_seg          (s2_seg),
@@ -255,8 +278,10 @@ module hrn_tile
     .s2_jump_end     (s2_jump_end),
     .s2_jump_data    (s2_jump_data),
     .front_stall     (front_stall),
+    .residue_held    (residue_held),
     .s3_data         (s3_data),
     .s3_emit         (s3_emit),
+    .s3_gap          (s3_gap),
     .s3_slot_on      (s3_slot_on),
     .s3_slot_rotate  (s3_slot_rotate),
     .s3_slot_low     (s3_slot_low),
@@ -292,6 +317,7 @@ module hrn_tile
     .scan_en         (scan_en),
     .advance         (advance),
     .s3_emit         (s3_emit),
+    .s3_gap          (s3_gap),
     .s3_slot_on      (s3_slot_on),
     .s3_slot_low     (s3_slot_low),
     .s3_slot_high    (s3_slot_high),
@@ -304,6 +330,8 @@ module hrn_tile
     .s3_piece_delta  (s3_piece_delta),
     .rotated         (rotated),
     .out_valid       (out_valid),
+    .out_gap         (out_gap),
+    .pipe_busy       (pipe_busy),
     .out_data        (out_data),
     .out_seg_valid   (out_seg_valid),
     .out_seg_sop     (out_seg_sop),
@@ -312,5 +340,8 @@ module hrn_tile
     .out_seg_end     (out_seg_end),
     .out_seg_delta   (out_seg_delta)
   );
+
+  // stall cycles: out_ready low while any stage holds a word or residue bytes
+  assign stall_cycle = ~out_ready & (s1_valid | s2_valid | s3_emit | pipe_busy | out_valid | residue_held);
 
 endmodule

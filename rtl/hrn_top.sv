@@ -56,6 +56,8 @@ module hrn_top
   logic [SEGS*POS_W-1:0]   out_seg_start [PORTS];
   logic [SEGS*POS_W-1:0]   out_seg_end   [PORTS];
   logic [SEGS*DELTA_W-1:0] out_seg_delta [PORTS];
+  logic                    out_gap       [PORTS];
+  logic                    out_cut       [PORTS];
   logic                    cfg_rsp_valid [PORTS];
   logic                    cfg_rsp_last  [PORTS];
   logic [63:0]             cfg_rsp_data  [PORTS];
@@ -194,6 +196,7 @@ module hrn_top
       .out_seg_start  (out_seg_start[p]),
       .out_seg_end    (out_seg_end[p]),
       .out_seg_delta  (out_seg_delta[p]),
+      .out_gap        (out_gap[p]),
       .rsp_valid      (rsp_valid),
       .rsp_take       (rsp_take),
       .rsp_data       (rsp_data),
@@ -204,7 +207,8 @@ module hrn_top
       .rsp_seg_end    (rsp_seg_end),
       .rsp_seg_delta  (rsp_seg_delta),
       .rsp_left       (rsp_left),
-      .cut_wait       (held_cut),
+      .cut_wait       (held_cut | out_cut[p]),
+      .gap_wait       (rsp_gap_req[p]),
       .egr_valid      (egr_valid[p]),
       .egr_ready      (egr_ready[p]),
       .egr_data       (egr_data[p*DATA_W +: DATA_W]),
@@ -244,6 +248,8 @@ module hrn_top
     .out_seg_start (out_seg_start[0]),
     .out_seg_end   (out_seg_end[0]),
     .out_seg_delta (out_seg_delta[0]),
+    .out_gap       (out_gap[0]),
+    .out_cut       (out_cut[0]),
     .cfg_rsp_valid (cfg_rsp_valid[0]),
     .cfg_rsp_last  (cfg_rsp_last[0]),
     .cfg_rsp_data  (cfg_rsp_data[0]),
@@ -277,6 +283,8 @@ module hrn_top
     .out_seg_start (out_seg_start[1]),
     .out_seg_end   (out_seg_end[1]),
     .out_seg_delta (out_seg_delta[1]),
+    .out_gap       (out_gap[1]),
+    .out_cut       (out_cut[1]),
     .cfg_rsp_valid (cfg_rsp_valid[1]),
     .cfg_rsp_last  (cfg_rsp_last[1]),
     .cfg_rsp_data  (cfg_rsp_data[1]),
@@ -310,6 +318,8 @@ module hrn_top
     .out_seg_start (out_seg_start[2]),
     .out_seg_end   (out_seg_end[2]),
     .out_seg_delta (out_seg_delta[2]),
+    .out_gap       (out_gap[2]),
+    .out_cut       (out_cut[2]),
     .cfg_rsp_valid (cfg_rsp_valid[2]),
     .cfg_rsp_last  (cfg_rsp_last[2]),
     .cfg_rsp_data  (cfg_rsp_data[2]),
@@ -343,6 +353,8 @@ module hrn_top
     .out_seg_start (out_seg_start[3]),
     .out_seg_end   (out_seg_end[3]),
     .out_seg_delta (out_seg_delta[3]),
+    .out_gap       (out_gap[3]),
+    .out_cut       (out_cut[3]),
     .cfg_rsp_valid (cfg_rsp_valid[3]),
     .cfg_rsp_last  (cfg_rsp_last[3]),
     .cfg_rsp_data  (cfg_rsp_data[3]),
@@ -376,6 +388,8 @@ module hrn_top
     .out_seg_start (out_seg_start[4]),
     .out_seg_end   (out_seg_end[4]),
     .out_seg_delta (out_seg_delta[4]),
+    .out_gap       (out_gap[4]),
+    .out_cut       (out_cut[4]),
     .cfg_rsp_valid (cfg_rsp_valid[4]),
     .cfg_rsp_last  (cfg_rsp_last[4]),
     .cfg_rsp_data  (cfg_rsp_data[4]),
@@ -409,6 +423,8 @@ module hrn_top
     .out_seg_start (out_seg_start[5]),
     .out_seg_end   (out_seg_end[5]),
     .out_seg_delta (out_seg_delta[5]),
+    .out_gap       (out_gap[5]),
+    .out_cut       (out_cut[5]),
     .cfg_rsp_valid (cfg_rsp_valid[5]),
     .cfg_rsp_last  (cfg_rsp_last[5]),
     .cfg_rsp_data  (cfg_rsp_data[5]),
@@ -442,6 +458,8 @@ module hrn_top
     .out_seg_start (out_seg_start[6]),
     .out_seg_end   (out_seg_end[6]),
     .out_seg_delta (out_seg_delta[6]),
+    .out_gap       (out_gap[6]),
+    .out_cut       (out_cut[6]),
     .cfg_rsp_valid (cfg_rsp_valid[6]),
     .cfg_rsp_last  (cfg_rsp_last[6]),
     .cfg_rsp_data  (cfg_rsp_data[6]),
@@ -475,6 +493,8 @@ module hrn_top
     .out_seg_start (out_seg_start[7]),
     .out_seg_end   (out_seg_end[7]),
     .out_seg_delta (out_seg_delta[7]),
+    .out_gap       (out_gap[7]),
+    .out_cut       (out_cut[7]),
     .cfg_rsp_valid (cfg_rsp_valid[7]),
     .cfg_rsp_last  (cfg_rsp_last[7]),
     .cfg_rsp_data  (cfg_rsp_data[7]),

@@ -19,6 +19,8 @@ module hrn_tile_reset_x_tb;
   logic [1:0]          cfg_req_slot;
   logic [127:0]        cfg_req_data;
   logic                out_valid;
+  logic                out_gap;
+  logic                out_cut;
   logic                out_ready;
   logic [511:0]        out_data;
   logic [SEGS-1:0]     out_seg_valid;
@@ -59,6 +61,8 @@ module hrn_tile_reset_x_tb;
     .out_seg_start (out_seg_start),
     .out_seg_end   (out_seg_end),
     .out_seg_delta (out_seg_delta),
+    .out_gap       (out_gap),
+    .out_cut       (out_cut),
     .cfg_rsp_valid (cfg_rsp_valid),
     .cfg_rsp_last  (cfg_rsp_last),
     .cfg_rsp_data  (cfg_rsp_data),
@@ -127,12 +131,16 @@ module hrn_tile_reset_x_tb;
       end
       if (edge_number >= 2) begin
         expect_known(edge_number, "out_valid", out_valid, 1);
+        expect_known(edge_number, "out_gap", out_gap, 1);
+        expect_known(edge_number, "out_cut", out_cut, 1);
         expect_known(edge_number, "out_seg_valid", out_seg_valid, SEGS);
         expect_known(edge_number, "out_seg_sop", out_seg_sop, SEGS);
         expect_known(edge_number, "out_seg_eop", out_seg_eop, SEGS);
         expect_known(edge_number, "cfg_rsp_valid", cfg_rsp_valid, 1);
         expect_known(edge_number, "cfg_rsp_last", cfg_rsp_last, 1);
         expect_value(edge_number, "out_valid", out_valid, 1, 0);
+        expect_value(edge_number, "out_gap", out_gap, 1, 0);
+        expect_value(edge_number, "out_cut", out_cut, 1, 0);
         expect_value(edge_number, "cfg_rsp_valid", cfg_rsp_valid, 1, 0);
       end
 

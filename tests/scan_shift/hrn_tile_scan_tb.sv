@@ -29,6 +29,8 @@ module hrn_tile_scan_tb;
   wire [63:0] cfg_rsp_data;
   wire in_ready;
   wire out_valid;
+  wire out_gap;
+  wire out_cut;
   wire [511:0] out_data;
   wire [27:0] out_seg_delta;
   wire [23:0] out_seg_end;
