@@ -34,8 +34,8 @@ foreach box $blackboxes { if {$box ne ""} { lappend options -blackbox $box } }
 read_rtl {*}$options {*}[split $::env(SOURCES)]
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-# gatesyn keeps no margin of its own, so the late derate is raised above the layout's for what
-# placement and wires lose
+# the late cell derate is set again to SYNTH_LATE_DERATE, which is the constraints' own 1.05, so
+# synthesis times the paths with the layout's derate and keeps no margin beyond it
 set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
 
 # instantiated clock gates stay, including the ones whose enable is constant
