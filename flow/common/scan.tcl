@@ -180,3 +180,24 @@ proc regroup_tree_sinks {port_name max_distance} {
     }
     puts "$port_name tree: $moved sinks moved to a nearer leaf"
 }
+
+# the scan enable's nets, from its port through buffers and inverters, since repairs after the tree
+# is built put buffers on it under other names
+proc scan_enable_nets {} {
+    set found [dict create]
+    set queue [list [[ord::get_db_block] findNet scan_en]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    dict keys $found
+}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common report.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] alignment.tcl]
 
@@ -30,24 +31,6 @@ proc hold_chain_net {net} {
         if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} { return 1 }
     }
     return 0
-}
-proc scan_enable_nets {} {
-    set found [dict create]
-    set queue [list [[ord::get_db_block] findNet scan_en]]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $found $net]} continue
-        dict set found $net 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-            }
-        }
-    }
-    dict keys $found
 }
 set enable_nets [scan_enable_nets]
 set enable [dict create]
