@@ -97,6 +97,8 @@ module hrn_egress_stage
   // The response takes a free cycle as a tile word would, into the skid entry if the output register
   // is held. Once the gap is requested it takes only the free cycle that the tile marks for it, or
   // the drained stream behind a cut packet, so that no word is closed for a response that has left.
+  // A response in the skid entry is only a flag: the responder's buffer holds its bytes until it has
+  // left, since the extractor sends no request before that.
   assign rsp_take = rsp_valid & ~out_valid & ready_reg & (gap_wait ? (out_gap | drained) : (~stream_open | drained));
   assign arrival = tile_take | rsp_take;
 
@@ -110,10 +112,14 @@ module hrn_egress_stage
       ready_reg <= 1'b0;
       stream_open <= 1'b0;
       drain_count <= '0;
+      skid_response <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       ready_reg <= ~skid_valid_next;
+      if (arrival & ~main_free) begin
+        skid_response <= rsp_take;
+      end
       if (tile_take) begin
         stream_open <= stream_open_next;
       end else if (rsp_take) begin
@@ -128,7 +134,7 @@ module hrn_egress_stage
   end
 
   assign main_enable = main_free | ~rst_n;
-  assign skid_enable = arrival | ~rst_n;
+  assign skid_enable = tile_take | ~rst_n;
 
   hrn_clock_gate u_main_gate (
     .clk         (clk),
@@ -149,26 +155,18 @@ module hrn_egress_stage
   assign tile_word_valid = out_valid & rst_n;
 
   always_ff @(posedge main_clk) begin
-    if (skid_valid) begin
+    if (skid_valid && !skid_response) begin
       main_word <= skid_word;
-      main_response <= skid_response;
-    end else if (tile_word_valid) begin
+    end else if (tile_word_valid && !skid_valid) begin
       main_word <= tile_word;
-      main_response <= 1'b0;
     end else begin
       main_word <= response_word;
-      main_response <= 1'b1;
     end
+    main_response <= skid_valid ? skid_response : ~tile_word_valid;
   end
 
   always_ff @(posedge skid_clk) begin
-    if (tile_word_valid) begin
-      skid_word <= tile_word;
-      skid_response <= 1'b0;
-    end else begin
-      skid_word <= response_word;
-      skid_response <= 1'b1;
-    end
+    skid_word <= tile_word;
   end
 
   assign {egr_seg_delta, egr_seg_end, egr_seg_start, egr_seg_eop, egr_seg_sop, egr_seg_valid, egr_data} = main_word;

@@ -147,13 +147,19 @@ proc build_buffer_tree {port_name buffer fanouts} {
 }
 
 # placement after the tree moves some sinks far from their leaf buffer; each sink further than
-# max_distance (um, centre to centre) is handed to the nearest leaf buffer
-proc regroup_tree_sinks {port_name max_distance} {
+# max_distance (um, centre to centre) is handed to the nearest leaf buffer that drives fewer than
+# max_sinks, since the nearest alone gathered 81 enables of the control strip on one leaf (r23)
+proc regroup_tree_sinks {port_name max_distance max_sinks} {
     set block [ord::get_db_block]
     set limit [expr {round($max_distance * [$block getDbUnitsPerMicron])}]
     set leaves {}
+    set load [dict create]
     foreach inst [$block getInsts] {
-        if {[string match ${port_name}_tree_0_* [$inst getName]]} { lappend leaves [list $inst {*}[centre $inst]] }
+        if {![string match ${port_name}_tree_0_* [$inst getName]]} continue
+        lappend leaves [list $inst {*}[centre $inst]]
+        set sinks 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+        dict set load $inst $sinks
     }
     set moved 0
     foreach leaf $leaves {
@@ -166,6 +172,7 @@ proc regroup_tree_sinks {port_name max_distance} {
             set best [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
             foreach other $leaves {
                 lassign $other other_inst other_x other_y
+                if {[dict get $load $other_inst] >= $max_sinks} continue
                 set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
                 if {$distance < $best} {
                     set best $distance
@@ -175,10 +182,13 @@ proc regroup_tree_sinks {port_name max_distance} {
             if {$nearest eq $inst} continue
             $iterm disconnect
             $iterm connect [[$nearest findITerm Y] getNet]
+            dict incr load $inst -1
+            dict incr load $nearest
             incr moved
         }
     }
-    puts "$port_name tree: $moved sinks moved to a nearer leaf"
+    set largest [tcl::mathfunc::max {*}[dict values $load]]
+    puts "$port_name tree: $moved sinks moved to a nearer leaf, at most $largest sinks a leaf"
 }
 
 # the scan enable's nets, from its port through buffers and inverters, since repairs after the tree

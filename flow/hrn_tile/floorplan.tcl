@@ -22,10 +22,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline at the target utilization, snapped to rows and sites
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze (r10): the core of 1607 sites by 450 rows held the cell area
+# then at 62% utilization, in the height over width of the plan. Later netlists keep it.
+set core_width [expr {1607 * $site_width}]
+set core_height [expr {450 * $row_height}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -33,8 +33,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with scan" \
-    $die_width $die_height $core_width $core_height $cell_area]
+puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with scan, %.1f%% of the core" \
+    $die_width $die_height $core_width $core_height $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # control unit strip on the east side, at least 4 um so that its rows hold taps; bit-plane columns over the rest
 set control_width [expr {max(4.0, ceil($control_area / $utilization / $core_height / $site_width) * $site_width)}]

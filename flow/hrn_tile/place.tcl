@@ -14,7 +14,7 @@ global_placement -density $density
 stitch_scan_chains
 build_buffer_tree scan_en BUFx4_ASAP7_75t_R {24 16}
 global_placement -incremental -timing_driven -density $density
-regroup_tree_sinks scan_en 20
+regroup_tree_sinks scan_en 20 32
 
 estimate_parasitics -placement
 buffer_ports

@@ -2,10 +2,6 @@ set design hrn_tile
 set sdc_file $::env(SDC_FILE)
 source [file join [file dirname [info script]] .. common settings.tcl]
 
-# height over width of the outline: with eight tiles in a row, channels and bands of about 28 um
-# in all, this puts the top near its 5:1 strip
-set aspect 1.40
-
 # north and south pins sit on M5, the vertical layer between the M4 and M6 routes
 set pin_layer M5
 set pin_pitch 0.048

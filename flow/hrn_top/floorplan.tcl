@@ -66,8 +66,9 @@ set north_share [expr {[dict get $area north] / ([dict get $area north] + [dict 
 set north_cells [expr {[dict get $area north] + $north_share * [dict get $area open]}]
 set south_cells [expr {[dict get $area south] + (1 - $north_share) * [dict get $area open]}]
 
-# tiles in one row with channels between them; each band is sized from its cells at the tile's
-# utilization, and the clock root and reset cells sit in the channel at the north middle
+# Tiles in one row with channels between them, and the clock root and reset cells in the channel at
+# the north middle. The bands were sized at RTL freeze (r10) from their cells at the tile's
+# utilization, 55 rows north and 51 south, and later netlists keep that outline.
 set tile_master [[ord::get_db] findMaster hrn_tile]
 set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
@@ -75,12 +76,8 @@ set channel [expr {round($channel / $site_width) * $site_width}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set core_width [expr {$ports * $tile_width + ($ports - 1) * $channel}]
-proc band_height {cells} {
-    global utilization core_width row_height
-    expr {ceil($cells / $utilization / $core_width / $row_height) * $row_height}
-}
-set north_height [band_height $north_cells]
-set south_height [band_height $south_cells]
+set north_height [expr {55 * $row_height}]
+set south_height [expr {51 * $row_height}]
 set tile_y [expr {ceil(($margin_y + $south_height) / $row_height) * $row_height}]
 set core_height [expr {$south_height + $tile_height + $north_height}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -91,8 +88,9 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "outline %.3f x %.3f um (%.2f:1), north band %.2f um, south band %.2f um" \
     $die_width $die_height [expr {$die_width / $die_height}] $north_height $south_height]
-puts [format "own cell area with scan: north %.1f, south %.1f um2 (%.1f um2 shared in proportion)" \
-    $north_cells $south_cells [dict get $area open]]
+puts [format "own cell area with scan: north %.1f, south %.1f um2 (%.1f um2 shared in proportion), %.1f%% and %.1f%% of the bands" \
+    $north_cells $south_cells [dict get $area open] [expr {100.0 * $north_cells / ($north_height * $core_width)}] \
+    [expr {100.0 * $south_cells / ($south_height * $core_width)}]]
 
 # tiles in port order, west to east
 for {set port 0} {$port < $ports} {incr port} {
