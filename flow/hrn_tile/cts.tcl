@@ -69,7 +69,9 @@ dict for {gate offset} $plan {
 # Clock buffers keep other cells off the few sites beside them, which spreads the current on their
 # rail segment: a leaf buffer with a row of inverters next to it between two M5 straps drew the
 # tile's worst drop (4.27 mV against 4.2, r23).
+# Legalizing with the padding comes before the repairs, which then see the cells where they stay.
 set_placement_padding -instances [get_cells clkbuf_*] -left 12 -right 12
+detailed_placement
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
