@@ -197,6 +197,66 @@ $(TOP_DIR)/handoff/hrn_top.v: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DI
 	cp constraints/hrn_top.func.sdc constraints/hrn_top.shift.sdc $(TOP_DIR)/final.gds $(TOP_DIR)/bumps.csv $(TOP_DIR)/handoff/
 	cp $(TOP_DIR)/final.spef $(TOP_DIR)/handoff/hrn_top.spef
 
+# stand-alone hand-off constraints: the committed files with the port delays' reference, a clock
+# arrival on the built tree, written out as numbers for each corner. Each session also times the
+# committed file, and the check times each generated file in a session of its own and compares the
+# ports' worst slacks.
+HANDOFF_SDC_DIR ?= $(BUILD)/handoff-sdc
+HANDOFF_SDC_CORNERS := slow typical fast
+HANDOFF_SDC_CHECK_CORNERS ?= slow fast
+HANDOFF_SDC_TOLERANCE ?= 0.01
+HANDOFF_SDC_RUN ?= $(shell git describe --always --dirty 2>/dev/null)
+HANDOFF_INPUTS_hrn_tile = $(TILE_DIR)/handoff/hrn_tile.v $(TILE_DIR)/handoff/hrn_tile.spef
+HANDOFF_INPUTS_hrn_top = $(TOP_DIR)/handoff/hrn_top.v $(TOP_DIR)/handoff/hrn_top.spef $(TILE_DIR)/handoff/hrn_tile.lef \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(TILE_DIR)/handoff/hrn_tile_$(corner).lib)
+HANDOFF_SDC_STAMPS := $(HANDOFF_SDC_DIR)/hrn_tile.inputs.stamp $(HANDOFF_SDC_DIR)/hrn_top.inputs.stamp
+handoff_sdc_sessions = $(foreach mode,func shift,$(foreach corner,$(2),$(HANDOFF_SDC_DIR)/$(1).$(mode).$(corner)))
+HANDOFF_SDC_TILE := $(call handoff_sdc_sessions,hrn_tile,$(HANDOFF_SDC_CORNERS))
+HANDOFF_SDC_TOP := $(call handoff_sdc_sessions,hrn_top,$(HANDOFF_SDC_CORNERS))
+HANDOFF_SDC_CHECKS := $(foreach level,hrn_tile hrn_top,$(call handoff_sdc_sessions,$(level),$(HANDOFF_SDC_CHECK_CORNERS)))
+
+.PHONY: handoff-sdc handoff-sdc-check
+handoff-sdc: $(addsuffix .sdc,$(HANDOFF_SDC_TILE) $(HANDOFF_SDC_TOP)) $(HANDOFF_SDC_DIR)/hrn_tile.clock_arrivals.rst \
+	$(HANDOFF_SDC_DIR)/hrn_top.clock_arrivals.rst
+	cp $(addsuffix .sdc,$(HANDOFF_SDC_TILE)) $(TILE_DIR)/handoff/
+	cp $(addsuffix .sdc,$(HANDOFF_SDC_TOP)) $(TOP_DIR)/handoff/
+
+handoff-sdc-check: $(addsuffix .standalone.txt,$(HANDOFF_SDC_CHECKS))
+	python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_SDC_CHECKS) > $(HANDOFF_SDC_DIR)/check.log; \
+	status=$$?; cat $(HANDOFF_SDC_DIR)/check.log; exit $$status
+
+# the sessions rerun when the views' contents change; a missing view stops here
+$(HANDOFF_SDC_STAMPS): $(HANDOFF_SDC_DIR)/%.inputs.stamp: FORCE
+	mkdir -p $(@D)
+	sha256sum $(HANDOFF_INPUTS_$*) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# one session of LEVEL.MODE.CORNER: $(1) script, $(2) settings, $(3) log
+handoff_sdc_word = $(word $(1),$(subst ., ,$(notdir $*)))
+define handoff_sdc_session
+	LEVEL=$(call handoff_sdc_word,1) CORNER=$(call handoff_sdc_word,3) \
+	NETLIST=$(BUILD)/$(call handoff_sdc_word,1)/handoff/$(call handoff_sdc_word,1).v \
+	SPEF=$(BUILD)/$(call handoff_sdc_word,1)/handoff/$(call handoff_sdc_word,1).spef \
+	TILE_LEF=$(TILE_DIR)/handoff/hrn_tile.lef TILE_LIB=$(TILE_DIR)/handoff/hrn_tile_$(call handoff_sdc_word,3).lib \
+	BUILD_DIR=$(HANDOFF_SDC_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
+	taskset -c $(CPUS) openroad -no_init -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# the generated file, with the committed file's slacks (.committed.txt) and the port registers'
+# clock arrival (.arrivals.txt) beside it; the file is written last, so a failed session leaves none
+$(HANDOFF_SDC_DIR)/%.sdc: $(HANDOFF_SDC_STAMPS) scripts/handoff_sdc.tcl scripts/handoff_timing.tcl flow/common/settings.tcl \
+	$(FLOW_SDC_hrn_tile) constraints/hrn_tile.shift.sdc $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)
+	$(call handoff_sdc_session,scripts/handoff_sdc.tcl,SDC=constraints/$(call handoff_sdc_word,1).$(call handoff_sdc_word,2).sdc \
+	OUT=$(@D)/$* RUN="$(HANDOFF_SDC_RUN)",$(@D)/$*.log)
+
+$(HANDOFF_SDC_DIR)/%.standalone.txt: $(HANDOFF_SDC_DIR)/%.sdc scripts/handoff_sdc_time.tcl scripts/handoff_timing.tcl
+	$(call handoff_sdc_session,scripts/handoff_sdc_time.tcl,SDC=$< OUT=$@.part,$(@D)/$*.standalone.log)
+	mv $@.part $@
+
+# the clock arrival tables for the integration notes
+$(HANDOFF_SDC_DIR)/%.clock_arrivals.rst: $(addsuffix .sdc,$(HANDOFF_SDC_TILE) $(HANDOFF_SDC_TOP)) scripts/clock_arrival_table.py
+	python3 scripts/clock_arrival_table.py --run "$(HANDOFF_SDC_RUN)" --out $@ $(filter $(HANDOFF_SDC_DIR)/$*.%,$(HANDOFF_SDC_TILE) $(HANDOFF_SDC_TOP))
+
 # congestion pictures of the placed levels, from their DEF, by the open OpenROAD build
 $(TILE_DIR)/congestion.png: $(TILE_DIR)/placed.odb flow/common/picture.tcl
 	DEF=$(TILE_DIR)/placed.def IMAGE=$@ TOP_LAYER=M6 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
@@ -243,7 +303,8 @@ signoff-top:
 	signoff run signoff/hrn_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hrn_top --record
 
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-reset-x-tile \
-	check-reset-x-top check-cells-tile check-cells-top flat-timing check-clock-skew check-ir-scaled ir-maps
+	check-reset-x-top check-cells-tile check-cells-top flat-timing check-clock-skew check-ir-scaled ir-maps \
+	handoff-sdc handoff-sdc-check
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || { status=1; echo "FAIL $$check"; }; done; exit $$status
