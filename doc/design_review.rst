@@ -52,10 +52,9 @@ First round
      - Latency counts from the first kept byte, only while both readys are
        high; every front stall lowers ing_ready.
      - Bench run test=directed; every run prints latency_cycles; goal
-       bench_max_latency_cycles of at most 11 (longest seen: 10). The
-       ingress staging still keeps ing_ready high while it is empty and
-       the tile's in_ready is low, so a packet behind a growing word can
-       count with up to 11 cycles (open).
+       bench_max_latency_cycles of at most 11 (longest seen: 9, r10). The
+       ingress staging also lowers ing_ready after every cycle in which the
+       tile's in_ready is low.
    * - 5
      - A configuration write took effect by cycle rather than by stream
        order, so one egress stall changed whether packet A was grown.
@@ -156,8 +155,10 @@ Second round
      - blocks a target
      - Every slot rotates the whole unmasked word every cycle, used or not;
        bytes are masked only in the merger.
-     - Shifter toggle activity in the virus run's power figures; no test
-       yet checks each lane (open).
+     - Shifter toggle activity in the virus run's power figures, and the
+       lane toggle check in CI (make check-lane-toggle), which requires
+       every bit of both shifter stage registers of every slot in every
+       tile to toggle at every edge of 200 virus cycles of the RTL.
    * - 16
      - Nothing said what becomes of the rest of a packet cut by a reset: its
        continuation could leave as an end without a start, or the second half
@@ -167,3 +168,61 @@ Second round
        An egress packet open at the reset gets no end, and the packet buffer
        discards it.
      - Bench run test=reset (a packet cut by the reset, continued after it).
+
+Responses behind cut packets
+----------------------------
+
+A review of the change that lets a response leave behind any packet that a
+start has cut found these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The released top can lock a port. With P1 open, the next word holds
+       P1's tail without an end, P2 removed whole (20 bytes at -48), read C0
+       and the start of C1. P2's end clears the extractor's record that the
+       tile's stream is open, so the drain count never runs. P1 never ends on
+       the egress, C1 is held and the response is never taken, so the port
+       hangs until reset.
+     - breaks function
+     - Behind any cut packet the response leaves after 32 idle cycles. The
+       tile reports that its output stands inside a packet that a start has
+       cut.
+     - Bench run test=config, held configuration packets behind cut packets
+       (the second request in the same and in the next word, data behind
+       it), with the cut in every slot and across a word boundary; test=reset
+       repeats the case around a reset.
+   * - E2
+     - The new rule has two edge cases. A kept cutting packet can pause
+       mid-packet, and a response inserted inside it would be wrong. Traffic
+       can stop inside a cutting packet whose bytes so far are removed, and
+       waiting for the ingress to close would hang.
+     - breaks function
+     - Both cases are required, with the cut in every slot and across a
+       word boundary. The model predicts where each response goes.
+     - Bench run test=config, a read behind a cut packet whose cutting
+       packet pauses, and one whose cutting packet's bytes so far are all
+       removed.
+   * - E3
+     - Incremental routing moves neighbouring wires and clock trunks. A moved
+       trunk changes the clock arrival at registers that the change does not
+       touch, while hold at FF has 1.6 ps.
+     - costs margin
+     - The repair is built by a new layout run of both levels rather than as
+       an incremental change of the released databases, and both levels get
+       their whole sign-off.
+     - Release run r23, whole sign-off of both levels.
+   * - E4
+     - A register that a patch drops still drives the next scan flop, so
+       equivalence in functional mode does not see it.
+     - costs margin
+     - Scan insertion and stitching run on the new netlist in the new run,
+       so no dropped register stays in a chain.
+     - Chain files and scan shift simulation of the layout of r23.

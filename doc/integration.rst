@@ -15,8 +15,7 @@ north edge, all egress pins (egr_*) on the south edge, and nothing is on the
 short edges. Port p's pins lie over (north) or under (south) tile p. clk,
 scan_clk, rst_n, test_mode and scan_en are at the middle of the north edge.
 scan_in[4p+c] and scan_out[4p+c] are both on the north edge in port p's
-column, with one data pin between them. Signal pins are on M5 and M7 and
-never above M7.
+column, with one data pin between them. Every signal pin is on M5.
 
 Data pins are placed bit plane first: within port p, bit b of byte j
 (ing_data[512p + 8j + b]) lies at position 64b + j from west to east. The

@@ -16,7 +16,9 @@ Segmented bus
 
 Ingress (ing\_ at the top, in\_ at the tile) and egress (egr\_ at the top,
 out\_ at the tile) use the same bus. A word moves in a cycle in which valid
-and ready are both high at the rising edge of clk.
+and ready are both high at the rising edge of clk. Only a word that moves
+counts. The sender may change or withdraw a word until it moves, and the
+egress keeps a valid word unchanged until it moves.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,8 @@ Ingress rules
 ~~~~~~~~~~~~~
 
 The sender keeps segments ordered and inside the word (start not above end,
-each segment after the one before). The block handles these cases of framing:
+each segment after the one before, and at most one segment of a packet in a
+word). The block handles these cases of framing:
 
 * A word whose seg_valid is not a run of ones from bit 0 is taken with only
   that run. The segments above the first clear bit are dropped.
@@ -134,9 +137,12 @@ Throughput
 At delta 0 each tile takes and emits one word per cycle: 800 Gb/s a port,
 6.4 Tb/s for the block. A tile processes at most SLOTS segments of a word per
 cycle (SLOTS is 3 or 4). A word with more segments, or one whose growth does
-not fit the tile's two-word window, is taken over several cycles, and ing_ready
-falls meanwhile. A positive delta that does not fit the window together with
-the segment's bytes is issued first, and the bytes follow in the next cycle.
+not fit the tile's two-word window, is taken over several cycles. The
+extractor takes one more cycle for a word from which it drops a segment, and
+two more for a word that carries part of a configuration packet. In all these
+cases ing_ready falls meanwhile. A positive delta that does not fit the window
+together with the segment's bytes is issued first, and the bytes follow in the
+next cycle.
 
 Every stall that holds the tile's input lowers in_ready in the next cycle,
 and the top lowers ing_ready in the cycle after it sees in_ready low. Skid
@@ -158,9 +164,10 @@ Configuration
 -------------
 
 A configuration packet has ingress delta code -64 and exactly 16 bytes. It may
-span two words. The extractor takes it out of the stream, and the port's tile
-carries it out as a request at the packet's place in the stream. A
-configuration packet of any other length is taken out without a request.
+span several words. The extractor takes it out of the stream, and the port's
+tile carries it out as a request at the packet's place in the stream. A
+configuration packet of any other length, or one that a start cuts, is taken
+out without a request.
 
 Request format
 ~~~~~~~~~~~~~~
@@ -232,18 +239,16 @@ and the rest of the word (ing_ready low) until the response has left. So two
 configuration packets in one word, or a configuration packet after the end of
 a data packet whose start is still in flight, never hang the port.
 
-A configuration packet whose start arrives while a data packet is open cuts
-that packet, as any start of packet does (see Ingress rules): the cut packet
-gets no end on the egress. If the configuration packet is held, the egress
-would never come to a packet end. The extractor therefore tells the responder
-that the port is held at a start of packet, and the responder may then insert
-the pending response as soon as the tile has offered no word for 32
-consecutive cycles with out_ready high, because by then every byte sent ahead
-of the held packet has left the tile.
-
-Behind any other packet that a start has cut, a pending response may take
-such a cycle too, or wait for the next packet end. Which of the two it does
-is left to the design.
+A start of packet that arrives while a data packet is open cuts that packet
+(see Ingress rules), and the cut packet gets no end on the egress. Behind a
+packet that a start has cut, a pending response goes out once the tile has
+offered no word for 32 consecutive cycles with out_ready high, wherever the
+cut lies and whatever the bytes of the cutting packets (configuration packets,
+held or not, and data packets whose bytes so far are all removed). With
+egr_ready high the response is then presented 32 cycles after the cut
+packet's last egress word, or in the cycle after it is complete if that is
+later. A packet that no start has cut is never cut by a response, however
+long its ingress pauses.
 
 Counters
 ~~~~~~~~
@@ -278,13 +283,15 @@ point where a request samples them.
      - limit violations
    * - 6
      - removed
-     - packets whose bytes were all removed, at their end
+     - packets whose bytes were all removed, at their end (a packet cut by a
+       start is not counted)
    * - 7
      - requests
      - requests carried out, the current one included
    * - 8
      - stall_cycles
-     - cycles in which the tile holds an output word because out_ready is low
+     - cycles in which egr_ready is low while the tile holds a word or residue
+       bytes in any stage
 
 Response format
 ~~~~~~~~~~~~~~~
@@ -317,12 +324,14 @@ and end of packet, delta code -64) in an egress word of its own.
      - 0
 
 The responder inserts the response into a cycle in which the tile offers no
-egress word and the port's egress stream is between packets. If no such cycle
-comes within 256 cycles of the response being complete, it raises
-rsp_gap_req. The tile then closes its output word after the next packet end
-and leaves the following cycle free, and the responder sends the response in
-it. The time from a request to its complete response is not specified, so
-the packet after which the response comes is left to the design.
+egress word and the port's egress stream is between packets, whatever
+egr_ready does. If no such cycle comes within 256 cycles of the response being
+complete, it raises rsp_gap_req. The tile then closes its output word after
+the next packet end and leaves the following cycle free (out_gap), and the
+response goes out in that cycle and in no other, or behind a cut packet as
+stated under Ordering. No other word is closed for the request. The time from
+a request to its complete response is not specified, so the packet after
+which the response comes is left to the design.
 
 Reset
 -----
@@ -545,11 +554,26 @@ Ports of hrn_tile
      - 64
      - south
      - response bytes 8b to 8b+7 in beat b
+   * - out_gap
+     - out
+     - 1
+     - south
+     - with out_valid low, the free cycle of a response gap
+   * - out_cut
+     - out
+     - 1
+     - south
+     - the output stream stands inside a packet that a start has cut
    * - rsp_gap_req
      - in
      - 1
      - south
      - the responder asks for a free egress cycle
+   * - egr_stall
+     - in
+     - 1
+     - south
+     - egr_ready was low in the previous cycle (for the stall counter)
    * - scan_out
      - out
      - 4

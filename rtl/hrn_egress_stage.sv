@@ -29,6 +29,8 @@ module hrn_egress_stage
   input  logic                    cut_wait,
   input  logic                    gap_wait,
 
+  output logic                    egr_stall,
+
   output logic                    egr_valid,
   input  logic                    egr_ready,
   output logic [DATA_W-1:0]       egr_data,
@@ -113,7 +115,9 @@ module hrn_egress_stage
       stream_open <= 1'b0;
       drain_count <= '0;
       skid_response <= 1'b0;
+      egr_stall <= 1'b0;
     end else begin
+      egr_stall <= ~egr_ready;
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       ready_reg <= ~skid_valid_next;

@@ -36,6 +36,7 @@ module hrn_tile
   output logic                    cfg_rsp_last,
   output logic [63:0]             cfg_rsp_data,
   input  logic                    rsp_gap_req,
+  input  logic                    egr_stall,
 
   output logic [3:0]              scan_out
 );
@@ -341,7 +342,15 @@ module hrn_tile
     .out_seg_delta   (out_seg_delta)
   );
 
-  // stall cycles: out_ready low while any stage holds a word or residue bytes
-  assign stall_cycle = ~out_ready & (s1_valid | s2_valid | s3_emit | pipe_busy | out_valid | residue_held);
+  // Stall cycles are counted at the port: egr_ready low, from a top register, while any stage held a
+  // word or residue bytes in the same cycle. out_ready alone misses the cycle in which the egress
+  // staging takes a bubble as egr_ready falls.
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    busy_q <= ~reset & (s1_valid | s2_valid | s3_emit | pipe_busy | out_valid | residue_held);
+  end
+
+  assign stall_cycle = egr_stall & busy_q;
 
 endmodule

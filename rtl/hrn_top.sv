@@ -58,6 +58,7 @@ module hrn_top
   logic [SEGS*DELTA_W-1:0] out_seg_delta [PORTS];
   logic                    out_gap       [PORTS];
   logic                    out_cut       [PORTS];
+  logic                    egr_stall     [PORTS];
   logic                    cfg_rsp_valid [PORTS];
   logic                    cfg_rsp_last  [PORTS];
   logic [63:0]             cfg_rsp_data  [PORTS];
@@ -209,6 +210,7 @@ module hrn_top
       .rsp_left       (rsp_left),
       .cut_wait       (held_cut | out_cut[p]),
       .gap_wait       (rsp_gap_req[p]),
+      .egr_stall      (egr_stall[p]),
       .egr_valid      (egr_valid[p]),
       .egr_ready      (egr_ready[p]),
       .egr_data       (egr_data[p*DATA_W +: DATA_W]),
@@ -250,6 +252,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[0]),
     .out_gap       (out_gap[0]),
     .out_cut       (out_cut[0]),
+    .egr_stall     (egr_stall[0]),
     .cfg_rsp_valid (cfg_rsp_valid[0]),
     .cfg_rsp_last  (cfg_rsp_last[0]),
     .cfg_rsp_data  (cfg_rsp_data[0]),
@@ -285,6 +288,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[1]),
     .out_gap       (out_gap[1]),
     .out_cut       (out_cut[1]),
+    .egr_stall     (egr_stall[1]),
     .cfg_rsp_valid (cfg_rsp_valid[1]),
     .cfg_rsp_last  (cfg_rsp_last[1]),
     .cfg_rsp_data  (cfg_rsp_data[1]),
@@ -320,6 +324,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[2]),
     .out_gap       (out_gap[2]),
     .out_cut       (out_cut[2]),
+    .egr_stall     (egr_stall[2]),
     .cfg_rsp_valid (cfg_rsp_valid[2]),
     .cfg_rsp_last  (cfg_rsp_last[2]),
     .cfg_rsp_data  (cfg_rsp_data[2]),
@@ -355,6 +360,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[3]),
     .out_gap       (out_gap[3]),
     .out_cut       (out_cut[3]),
+    .egr_stall     (egr_stall[3]),
     .cfg_rsp_valid (cfg_rsp_valid[3]),
     .cfg_rsp_last  (cfg_rsp_last[3]),
     .cfg_rsp_data  (cfg_rsp_data[3]),
@@ -390,6 +396,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[4]),
     .out_gap       (out_gap[4]),
     .out_cut       (out_cut[4]),
+    .egr_stall     (egr_stall[4]),
     .cfg_rsp_valid (cfg_rsp_valid[4]),
     .cfg_rsp_last  (cfg_rsp_last[4]),
     .cfg_rsp_data  (cfg_rsp_data[4]),
@@ -425,6 +432,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[5]),
     .out_gap       (out_gap[5]),
     .out_cut       (out_cut[5]),
+    .egr_stall     (egr_stall[5]),
     .cfg_rsp_valid (cfg_rsp_valid[5]),
     .cfg_rsp_last  (cfg_rsp_last[5]),
     .cfg_rsp_data  (cfg_rsp_data[5]),
@@ -460,6 +468,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[6]),
     .out_gap       (out_gap[6]),
     .out_cut       (out_cut[6]),
+    .egr_stall     (egr_stall[6]),
     .cfg_rsp_valid (cfg_rsp_valid[6]),
     .cfg_rsp_last  (cfg_rsp_last[6]),
     .cfg_rsp_data  (cfg_rsp_data[6]),
@@ -495,6 +504,7 @@ module hrn_top
     .out_seg_delta (out_seg_delta[7]),
     .out_gap       (out_gap[7]),
     .out_cut       (out_cut[7]),
+    .egr_stall     (egr_stall[7]),
     .cfg_rsp_valid (cfg_rsp_valid[7]),
     .cfg_rsp_last  (cfg_rsp_last[7]),
     .cfg_rsp_data  (cfg_rsp_data[7]),

@@ -105,7 +105,7 @@ proc expected_edge {name} {
     global level
     if {$level eq "hrn_tile"} {
         if {[regexp {^(in_|cfg_req_|clk$|rst_n$|scan_en$|scan_in)} $name]} { return north }
-        if {[regexp {^(out_|cfg_rsp_|rsp_gap_req$|scan_out)} $name]} { return south }
+        if {[regexp {^(out_|cfg_rsp_|rsp_gap_req$|egr_stall$|scan_out)} $name]} { return south }
     } else {
         if {[regexp {^(ing_|clk$|scan_clk$|rst_n$|test_mode$|scan_en$|scan_in|scan_out)} $name]} { return north }
         if {[regexp {^egr_} $name]} { return south }

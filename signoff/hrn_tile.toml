@@ -58,6 +58,12 @@ input_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
+name = "egr_stall"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_pct = [0.0, 30.0]

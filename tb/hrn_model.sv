@@ -11,6 +11,8 @@ package hrn_model_pkg;
   localparam int LATENCY_LIMIT = 11;
   localparam int LATENCY_PLAIN = 9;
   localparam int DRAIN_CYCLES = 32;
+  localparam int CUT_LATEST = 34;
+  localparam int ANSWER_SLACK = 2;
   localparam longint unsigned COUNT_MAX = 64'h0000_FFFF_FFFF_FFFF;
 
   // counter indices
@@ -40,6 +42,7 @@ package hrn_model_pkg;
     hrn_item_kind_t kind;
     int cycles;
     bit invert;
+    bit mark;
     hrn_word_t word;
   } hrn_item_t;
 
@@ -126,6 +129,7 @@ package hrn_model_pkg;
     int word_segs_high;
     bit garbage;
     bit invert;
+    bit mark_next;
     int words;
 
     function new(hrn_random rng);
@@ -168,8 +172,10 @@ package hrn_model_pkg;
       item.kind = ITEM_WORD;
       item.cycles = 0;
       item.invert = invert;
+      item.mark = mark_next;
       item.word = w;
       items.push_back(item);
+      mark_next = 0;
       words++;
     endfunction
 
@@ -216,8 +222,10 @@ package hrn_model_pkg;
       item.kind = ITEM_GAP;
       item.cycles = cycles;
       item.invert = 0;
+      item.mark = mark_next;
       item.word = '0;
       items.push_back(item);
+      mark_next = 0;
     endfunction
 
     function void skip(int n);
@@ -241,8 +249,8 @@ package hrn_model_pkg;
       pos += n;
     endfunction
 
-    // a packet or a piece of one; a piece without its end closes the word
-    function void packet(byte unsigned bytes[$], int code, bit sop = 1, bit eop = 1);
+    // a packet or a piece of one; a piece without its end closes the word unless close is off
+    function void packet(byte unsigned bytes[$], int code, bit sop = 1, bit eop = 1, bit close = 1);
       int done = 0;
       bit first = 1;
       while (done < bytes.size()) begin
@@ -256,7 +264,7 @@ package hrn_model_pkg;
         done += n;
         first = 0;
       end
-      if (!eop)
+      if (!eop && close)
         flush();
     endfunction
 
@@ -535,6 +543,29 @@ package hrn_model_pkg;
 
     // edges from each request's last ingress word to its response, in order
     longint response_delay[$];
+    longint stall_values[$];
+
+    // Behind a cut packet a due response must leave at most CUT_LATEST cycles after the last data word, or
+    // ANSWER_SLACK cycles after the edge at which a read on an idle port would have been answered, if that
+    // is later. answer_cycles, the time from such a read's word to its response, is measured by the run
+    // and is 0 until then.
+    longint answer_cycles;
+    longint ready_low_edge;
+    bit cut_late;
+    int cut_distance_max;
+    int cut_responses;
+
+    // In traffic of full words a short word must be one that a response gap closed, directly followed by
+    // the response. Only words made of packets at delta 0 of at least full_size egress bytes, or that have
+    // not yet ended on the ingress, are held to it.
+    bit full_traffic;
+    int full_size;
+    bit gap_follow;
+    int gap_words;
+
+    // data words that left after each response, for responses that must come while traffic continues
+    int data_words;
+    int words_at_response[$];
 
     function new(int port, hrn_port_model model);
       this.port = port;
@@ -548,6 +579,13 @@ package hrn_model_pkg;
       check_partial = 0;
       partial_words = 0;
       latency_bound = LATENCY_LIMIT;
+      answer_cycles = 0;
+      cut_distance_max = 0;
+      cut_responses = 0;
+      full_traffic = 0;
+      full_size = BYTES + 1;
+      gap_words = 0;
+      data_words = 0;
       reset(0);
     endfunction
 
@@ -559,11 +597,27 @@ package hrn_model_pkg;
       reset_edge = at_edge;
       stall_last = 0;
       response_wait = 0;
+      ready_low_edge = at_edge;
+      cut_late = 0;
+      gap_follow = 0;
       model.reset();
     endfunction
 
     function string where(longint at_edge);
       return $sformatf("port %0d edge %0d:", port, at_edge);
+    endfunction
+
+    function bit cut_open();
+      return open_packet != null && open_packet.closed && !open_packet.ended && position == open_packet.bytes.size();
+    endfunction
+
+    // the last edge at which a due response behind a cut packet may leave
+    function longint cut_deadline(hrn_response response);
+      longint deadline;
+      deadline = (data_edge > ready_low_edge ? data_edge : ready_low_edge) + CUT_LATEST;
+      if (response.request_edge + answer_cycles + ANSWER_SLACK > deadline)
+        deadline = response.request_edge + answer_cycles + ANSWER_SLACK;
+      return deadline;
     endfunction
 
     function void tick(longint at_edge, bit egress_ready);
@@ -572,6 +626,14 @@ package hrn_model_pkg;
       if (response_wait > response_bound) begin
         fail($sformatf("%s no response within %0d cycles with egr_ready high", where(at_edge), response_bound));
         response_wait = 0;
+      end
+      if (!egress_ready)
+        ready_low_edge = at_edge;
+      if (answer_cycles > 0 && !cut_late && model.responses.size() > 0 && cut_open()
+          && at_edge > cut_deadline(model.responses[0])) begin
+        fail($sformatf("%s no response %0d cycles after the last word of cut packet %0d", where(at_edge),
+                       at_edge - data_edge, open_packet.number));
+        cut_late = 1;
       end
     endfunction
 
@@ -617,16 +679,28 @@ package hrn_model_pkg;
         fail($sformatf("%s response is not one whole word of its own", where(at_edge)));
       // after a packet cut by a start, the stream counts as between packets once the tile has been idle
       if (open_packet != null) begin
-        if (!(open_packet.closed && !open_packet.ended && position == open_packet.bytes.size()))
+        if (!cut_open())
           fail($sformatf("%s response inside open data packet %0d", where(at_edge), open_packet.number));
         else if (at_edge - data_edge < DRAIN_CYCLES)
           fail($sformatf("%s response %0d cycles after the last word of cut packet %0d", where(at_edge),
                          at_edge - data_edge, open_packet.number));
-        else if (verbose)
-          $display("%s response %0d cycles after the last word of cut packet %0d", where(at_edge), at_edge - data_edge,
-                   open_packet.number);
+        else begin
+          if (answer_cycles > 0 && !cut_late && model.responses.size() > 0
+              && at_edge > cut_deadline(model.responses[0]))
+            fail($sformatf("%s response %0d cycles after the last word of cut packet %0d", where(at_edge),
+                           at_edge - data_edge, open_packet.number));
+          if (verbose)
+            $display("%s response %0d cycles after the last word of cut packet %0d", where(at_edge),
+                     at_edge - data_edge, open_packet.number);
+          cut_responses++;
+          if (at_edge - data_edge > cut_distance_max)
+            cut_distance_max = int'(at_edge - data_edge);
+        end
         open_packet = null;
       end
+      cut_late = 0;
+      gap_follow = 0;
+      words_at_response.push_back(data_words);
       responses_seen++;
       if (response_wait > response_wait_max)
         response_wait_max = response_wait;
@@ -673,6 +747,7 @@ package hrn_model_pkg;
         fail($sformatf("%s response %0d stall_cycles fell from %0d to %0d", where(at_edge), expect_rsp.number,
                        stall_last, stall_value));
       stall_last = stall_value;
+      stall_values.push_back(stall_value);
     endfunction
 
     function bit held_near(longint from_edge);
@@ -686,10 +761,12 @@ package hrn_model_pkg;
     function void check_word(hrn_word_t w, longint at_edge, longint presented, longint last_blocked);
       int n;
       int used;
+      bit long_only;
       longint source;
       bit one_source;
       source = -1;
       one_source = 1;
+      long_only = 1;
       check_rules(w, at_edge);
       n = valid_run(w);
       for (int k = 0; k < n; k++)
@@ -699,6 +776,10 @@ package hrn_model_pkg;
         end
       if (n > 0)
         data_edge = at_edge;
+      data_words++;
+      if (full_traffic && gap_follow)
+        fail($sformatf("%s data word after the word closed for a response gap", where(at_edge)));
+      gap_follow = 0;
       for (int k = 0; k < n; k++) begin
         if (w.seg_sop[k]) begin
           if (open_packet != null) begin
@@ -732,6 +813,8 @@ package hrn_model_pkg;
           fail($sformatf("%s continuation segment without an open packet", where(at_edge)));
           continue;
         end
+        if (open_packet.delta != 0 || (open_packet.closed && open_packet.bytes.size() < full_size))
+          long_only = 0;
         for (int j = seg_first(w, k); j <= seg_last(w, k); j++) begin
           if (position >= open_packet.bytes.size()) begin
             fail($sformatf("%s packet %0d longer than expected (%0d bytes known)", where(at_edge), open_packet.number,
@@ -757,6 +840,14 @@ package hrn_model_pkg;
       end
 
       used = n == 0 ? 0 : seg_last(w, n - 1) + 1;
+      if (full_traffic && n > 0 && n < SEGS && used < BYTES && long_only) begin
+        if (model.responses.size() == 0)
+          fail($sformatf("%s word of %0d bytes in full traffic with no response due", where(at_edge), used));
+        else begin
+          gap_follow = 1;
+          gap_words++;
+        end
+      end
       if (check_partial && n > 0 && n < SEGS && used < BYTES && source >= 0 && !held_near(source)) begin
         partial_words++;
         if (one_source && model.bytes_from.exists(source + 1))

@@ -9,7 +9,7 @@ module hrn_tb;
   // edges from the release (edge m) to the first ingress transfer, which comes after ing_ready rises at m+4
   localparam int FIRST_MOVE = 5;
 
-  typedef enum int {EGR_ON, EGR_OFF, EGR_RANDOM, EGR_BURST} egress_mode_t;
+  typedef enum int {EGR_ON, EGR_OFF, EGR_RANDOM, EGR_BURST, EGR_PATTERN} egress_mode_t;
 
   // clocks, reset and test pins
   real period_ns = 0.64;
@@ -105,6 +105,16 @@ module hrn_tb;
   int burst_left[P];
   bit burst_state[P];
 
+  // a repeating egr_ready pattern, bit 0 first, and planned egress stalls, each of which starts its offset
+  // in edges after the next marked ingress item reaches the head of the stream
+  int pattern_bits[P];
+  int pattern_length[P];
+  int pattern_index[P];
+  int stall_offsets[P][$];
+  int stall_lengths[P][$];
+  int stall_length[P];
+  longint stall_from[P];
+
   // throughput window and readiness watch
   longint window_start = 0;
   longint window_end = 0;
@@ -173,6 +183,12 @@ module hrn_tb;
       EGR_ON: return 1'b1;
       EGR_OFF: return 1'b0;
       EGR_RANDOM: return rng[p].chance(egress_percent[p]);
+      EGR_PATTERN: begin
+        bit level;
+        level = pattern_bits[p][pattern_index[p]];
+        pattern_index[p] = (pattern_index[p] + 1) % pattern_length[p];
+        return level;
+      end
       default: begin
         if (burst_left[p] <= 0) begin
           burst_state[p] = !burst_state[p];
@@ -243,7 +259,12 @@ module hrn_tb;
       end
       driven[p] = w;
       drive_ingress(p, w, valid);
-      egr_ready[p] = next_egress_ready(p);
+      if (stream[p].items.size() > 0 && stream[p].items[0].mark && stall_offsets[p].size() > 0) begin
+        stall_from[p] = e + stall_offsets[p].pop_front();
+        stall_length[p] = stall_lengths[p].pop_front();
+        stream[p].items[0].mark = 0;
+      end
+      egr_ready[p] = next_egress_ready(p) && !(e >= stall_from[p] && e < stall_from[p] + stall_length[p]);
     end
 
     #(period_ns * 0.25 * 1ns);
@@ -356,6 +377,18 @@ module hrn_tb;
     burst_low_high[p] = low_high;
     burst_left[p] = 0;
     burst_state[p] = 0;
+  endfunction
+
+  function automatic void set_pattern(int p, int bits, int length, int phase);
+    set_egress(p, EGR_PATTERN);
+    pattern_bits[p] = bits;
+    pattern_length[p] = length;
+    pattern_index[p] = phase % length;
+  endfunction
+
+  function automatic void arm_stall(int p, int offset, int length);
+    stall_offsets[p].push_back(offset);
+    stall_lengths[p].push_back(length);
   endfunction
 
   function automatic void all_egress(egress_mode_t mode);
@@ -690,6 +723,7 @@ module hrn_tb;
     wait_ingress();
     all_egress(EGR_ON);
     wait_drained();
+    gap_tests();
   endtask
 
   task automatic test_config();
@@ -782,6 +816,7 @@ module hrn_tb;
     for (int p = 0; p < P; p++)
       add_request(p, 0, 50);
     wait_drained();
+    cut_tests();
   endtask
 
   task automatic test_reset();
@@ -890,6 +925,7 @@ module hrn_tb;
       else if (p == 0)
         $display("reads behind full words answered %0d edges after their words", monitor[p].response_delay[0]);
     end
+    cut_resets();
   endtask
 
   task automatic test_limits();
@@ -1127,6 +1163,7 @@ module hrn_tb;
       stream[p].flush();
     end
     wait_drained();
+    stall_tests();
   endtask
 
   // packing: short packets that fill, jump and overflow the two-word window
@@ -1725,6 +1762,374 @@ module hrn_tb;
     packing_jump_gaps();
   endtask
 
+  // Waits for a section's traffic to drain. A port that hangs is reported, and a reset then clears every
+  // port, so that the sections after it still run.
+  task automatic settle(int limit, string label);
+    int waited = 0;
+    for (int p = 0; p < P; p++)
+      stream[p].flush();
+    while (!all_drained() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (all_drained()) begin
+      cycles(4);
+      return;
+    end
+    for (int p = 0; p < P; p++)
+      if (!monitor[p].drained() || stream[p].items.size() > 0)
+        $display("port %0d: %0d ingress items, %0d packets and %0d responses outstanding, ing_ready %b", p,
+                 stream[p].items.size(), model[p].expected.size(), model[p].responses.size(), ing_ready[p]);
+    fail($sformatf("%s: traffic not drained after %0d cycles, every port reset", label, limit));
+    for (int p = 0; p < P; p++) begin
+      stream[p].items.delete();
+      stream[p].open_word();
+      stall_offsets[p].delete();
+      stall_lengths[p].delete();
+    end
+    start_reset(2);
+    wait_released();
+  endtask
+
+  // a read on an idle port, whose answer time stands for a response's completion behind a cut packet
+  task automatic measure_answer(int tag);
+    for (int p = 0; p < P; p++) begin
+      monitor[p].response_delay.delete();
+      stream[p].flush();
+      add_request(p, 0, tag);
+    end
+    settle(600, "read on an idle port");
+    for (int p = 0; p < P; p++) begin
+      if (monitor[p].response_delay.size() != 1)
+        fail($sformatf("port %0d: %0d responses to the read on an idle port", p, monitor[p].response_delay.size()));
+      else
+        monitor[p].answer_cycles = monitor[p].response_delay[0];
+    end
+    $display("edge %0d: a read on an idle port is answered %0d edges after its word", edges, monitor[0].answer_cycles);
+  endtask
+
+  // Read C1 and a data packet D that the next piece cuts. The cut comes at slot 0 of a word with D across
+  // the word boundary (shape 0), at slot 1 behind D's continuation (1), at slot 2 or 3 of D's first word
+  // (2, 3), or C1 itself cuts D and the next piece follows C1 (4). Shape 5 is shape 1 with a shorter D.
+  function automatic void cut_head(int p, int shape, int tag);
+    byte unsigned bytes[$];
+    stream[p].flush();
+    stream[p].set_segs(SEGS, SEGS);
+    if (shape == 4) begin
+      add_packet(p, 20, 0);
+      random_bytes(rng[p], 60, bytes);
+      stream[p].packet(bytes, 0, 1, 0, 0);
+      add_request(p, 0, tag);
+      return;
+    end
+    add_request(p, 0, tag);
+    if (shape == 3)
+      add_packet(p, 10, 0);
+    case (shape)
+      0: random_bytes(rng[p], 112, bytes);
+      1: random_bytes(rng[p], 100, bytes);
+      2: random_bytes(rng[p], 30, bytes);
+      3: random_bytes(rng[p], 20, bytes);
+      default: random_bytes(rng[p], 80, bytes);
+    endcase
+    stream[p].packet(bytes, 0, 1, 0, 0);
+  endfunction
+
+  // packets removed whole that cut D: one, or two for shape 5
+  function automatic void cut_removed(int p, int shape);
+    add_packet(p, 10, -DELTA_LIMIT);
+    if (shape == 5)
+      add_packet(p, 10, -DELTA_LIMIT);
+  endfunction
+
+  // a piece of a packet whose word closes behind it, a pause, and the rest
+  function automatic void paused_packet(int p, int length, int code, int sent, int pause);
+    byte unsigned bytes[$];
+    byte unsigned piece[$];
+    random_bytes(rng[p], length, bytes);
+    piece = bytes[0:sent - 1];
+    stream[p].packet(piece, code, 1, 0);
+    stream[p].gap(pause);
+    piece = bytes[sent:length - 1];
+    stream[p].packet(piece, 0, 0, 1);
+    stream[p].flush();
+  endfunction
+
+  // Removed packets cut D and a second configuration packet C2 follows, which waits at the port until
+  // C1's response has left; data follows C2.
+  task automatic cut_held(int round);
+    int lengths[P] = '{20, 8, 24, 12, 16, 20, 8, 24};
+    for (int p = 0; p < P; p++) begin
+      int shape;
+      byte unsigned bytes[$];
+      shape = (p + round) % 6;
+      cut_head(p, shape, 100 + 2 * round);
+      cut_removed(p, shape);
+      if (round > 0 && (round == 1 || p % 2 == 0))
+        stream[p].flush();
+      request_bytes(0, 101 + 2 * round, 1, -48, 48, rng[p], bytes);
+      if (round == 2)
+        random_bytes(rng[p], lengths[p], bytes);
+      stream[p].config_packet(bytes);
+      add_packet(p, 40, 8);
+      add_packet(p, 100, -10);
+      add_packet(p, 64, 0);
+      stream[p].flush();
+    end
+    settle(800, $sformatf("configuration packet held behind a cut packet, round %0d", round));
+  endtask
+
+  task automatic cut_tests();
+    measure_answer(99);
+
+    $display("edge %0d: held configuration packets behind cut packets", edges);
+    for (int round = 0; round < 3; round++)
+      cut_held(round);
+
+    // one read behind the cut, then no input
+    $display("edge %0d: read behind a cut packet, then no input", edges);
+    for (int p = 0; p < P; p++) begin
+      cut_head(p, p % 6, 110);
+      cut_removed(p, p % 6);
+      stream[p].flush();
+    end
+    settle(600, "read behind a cut packet");
+
+    // the cutting packet kept and paused for 300 cycles: the response waits for its end
+    $display("edge %0d: read behind a cut packet, cutting packet paused", edges);
+    for (int p = 0; p < P; p++) begin
+      monitor[p].response_bound = 400 + 300;
+      cut_head(p, p % 6, 111);
+      paused_packet(p, 300, 0, 100, 300);
+    end
+    settle(1200, "read behind a cut packet, cutting packet paused");
+
+    // traffic stops inside a cutting packet whose bytes so far are all removed
+    $display("edge %0d: read behind a cut packet, cutting packet removed so far", edges);
+    for (int p = 0; p < P; p++) begin
+      int codes[P] = '{-48, -40, -48, -30, -48, -45, -48, -20};
+      int sent[P] = '{30, 20, 48, 1, 30, 44, 12, 20};
+      cut_head(p, p % 6, 112);
+      paused_packet(p, 100, codes[p], sent[p], 150);
+    end
+    settle(800, "read behind a cut packet, cutting packet removed so far");
+
+    // a pause of 300 cycles in a packet that no start has cut: the response waits for its end
+    $display("edge %0d: read ahead of a paused packet", edges);
+    for (int p = 0; p < P; p++) begin
+      stream[p].flush();
+      stream[p].set_segs(SEGS, SEGS);
+      repeat (p % 3)
+        add_packet(p, 10, 0);
+      add_request(p, 0, 113);
+      paused_packet(p, 300, (p % 4) * 4 - 4, 100, 300);
+    end
+    settle(1200, "read ahead of a paused packet");
+    for (int p = 0; p < P; p++)
+      monitor[p].response_bound = 400;
+  endtask
+
+  // a reset in the middle of a cut case, then a read in the first cycle after the reset
+  task automatic cut_reset(int tag);
+    for (int p = 0; p < P; p++) begin
+      stream[p].items.delete();
+      stream[p].open_word();
+    end
+    start_reset(3);
+    for (int p = 0; p < P; p++) begin
+      stream[p].set_segs(SEGS, SEGS);
+      add_request(p, 0, tag);
+      add_packet(p, 70, 8);
+      stream[p].flush();
+    end
+    wait_released();
+    for (int p = 0; p < P; p++)
+      fail_if_not(first_accept[p] == reset_rise + FIRST_MOVE, $sformatf("port %0d: first word after reset taken at edge %0d, not %0d",
+                  p, first_accept[p], reset_rise + FIRST_MOVE));
+    settle(800, "read after a reset behind a cut packet");
+    for (int p = 0; p < P; p++)
+      check_reset_values(p, tag);
+  endtask
+
+  task automatic cut_resets();
+    measure_answer(98);
+
+    // reset while C1 waits for the tile to drain and C2 waits at the port
+    for (int p = 0; p < P; p++) begin
+      byte unsigned bytes[$];
+      cut_head(p, p % 6, 120);
+      cut_removed(p, p % 6);
+      request_bytes(0, 121, 1, -48, 48, rng[p], bytes);
+      stream[p].config_packet(bytes);
+      add_packet(p, 40, 0);
+      stream[p].flush();
+    end
+    cycles(25);
+    cut_reset(122);
+
+    // reset in the pause of a kept cutting packet, with C1's response pending
+    for (int p = 0; p < P; p++) begin
+      cut_head(p, p % 6, 123);
+      paused_packet(p, 300, 0, 100, 300);
+    end
+    cycles(150);
+    cut_reset(124);
+
+    // after both, the held case again in full
+    cut_held(0);
+  endtask
+
+  // a packet that ends in the word where it starts, so that the model knows its size before it leaves
+  function automatic void whole_packet(int p, int length, int code);
+    if (stream[p].pos + length > BYTES || stream[p].segs >= stream[p].max_segs)
+      stream[p].flush();
+    add_packet(p, length, code);
+  endfunction
+
+  // the traffic's last packet, grown by one byte, which exempts the words at its end
+  function automatic void full_tail(int p);
+    add_packet(p, 100, 1);
+    stream[p].flush();
+  endfunction
+
+  function automatic void gap_arm(int p);
+    monitor[p].full_traffic = 1;
+    monitor[p].full_size = BYTES + 1;
+    monitor[p].data_words = 0;
+    monitor[p].words_at_response.delete();
+  endfunction
+
+  // Packets that fill every word behind a read, from a reset, under a repeating egress pattern or a
+  // random one. No free egress cycle comes, so the response needs the gap request. The traffic lasts
+  // about 600 cycles, twice the response's wait.
+  task automatic gap_full_words(int round);
+    int lengths[P] = '{200, 65, 400, 130, 256, 333, 97, 200};
+    start_reset(2);
+    for (int p = 0; p < P; p++) begin
+      int combo;
+      int percent;
+      combo = p + P * round;
+      if (combo < 3) begin
+        set_pattern(p, 'b001, 3, combo);
+        percent = 34;
+      end else if (combo < 7) begin
+        set_pattern(p, 'b0001, 4, combo - 3);
+        percent = 25;
+      end else if (combo < 11) begin
+        set_pattern(p, 'b0011, 4, combo - 7);
+        percent = 50;
+      end else begin
+        percent = 10 * (combo - 8);
+        set_egress(p, EGR_RANDOM, percent);
+      end
+      stream[p].set_segs(SEGS, SEGS);
+      stream[p].words = 0;
+      add_request(p, 0, 200 + round);
+      while (stream[p].words < 6 * percent)
+        add_packet(p, lengths[(p + round) % P], 0);
+      full_tail(p);
+      gap_arm(p);
+    end
+    wait_released();
+    settle(3000, $sformatf("read in full words, round %0d", round));
+    gap_verdict(10);
+  endtask
+
+  // the section's single response must have left with traffic behind it
+  function automatic void gap_verdict(int behind);
+    for (int p = 0; p < P; p++) begin
+      monitor[p].full_traffic = 0;
+      if (monitor[p].words_at_response.size() != 1)
+        fail($sformatf("port %0d: %0d responses to the read in full traffic", p, monitor[p].words_at_response.size()));
+      else if (monitor[p].data_words - monitor[p].words_at_response[0] < behind)
+        fail($sformatf("port %0d: the response left with %0d data words behind it, not while traffic continued", p,
+                       monitor[p].data_words - monitor[p].words_at_response[0]));
+      set_egress(p, EGR_ON);
+    end
+  endfunction
+
+  // A read and one to eight words of short packets, then packets that fill every word, with egr_ready low
+  // for 280 to 460 cycles from the read, across the responder's 256-cycle wait. The short packets leave
+  // free egress cycles when egr_ready returns; in the full words behind them a short word can only be the
+  // one closed for the response.
+  task automatic gap_after_stall(int round);
+    for (int p = 0; p < P; p++) begin
+      int short_words;
+      hrn_random r;
+      r = rng[p];
+      case (round)
+        0: set_egress(p, EGR_ON);
+        1: set_pattern(p, p % 2 == 0 ? 'b011 : 'b0111, p % 2 == 0 ? 3 : 4, p);
+        default: set_egress(p, EGR_RANDOM, 50 + 6 * p);
+      endcase
+      short_words = 1 + (p + 3 * round) % 8;
+      arm_stall(p, 0, 280 + 24 * p + 8 * round);
+      stream[p].flush();
+      stream[p].set_segs(1, SEGS);
+      stream[p].words = 0;
+      stream[p].mark_next = 1;
+      add_request(p, 0, 210 + round);
+      while (stream[p].words < short_words) begin
+        int length;
+        length = r.range(1, 16);
+        whole_packet(p, length, p % 2 == 0 ? 0 : random_code(r));
+      end
+      stream[p].flush();
+      stream[p].set_segs(SEGS, SEGS);
+      while (stream[p].words < 400)
+        add_packet(p, 200, 0);
+      full_tail(p);
+      gap_arm(p);
+    end
+    settle(4000, $sformatf("read ahead of an egress stall, round %0d", round));
+    gap_verdict(10);
+  endtask
+
+  task automatic gap_tests();
+    $display("edge %0d: reads in full words under egress patterns", edges);
+    for (int round = 0; round < 2; round++)
+      gap_full_words(round);
+    $display("edge %0d: reads ahead of an egress stall", edges);
+    for (int round = 0; round < 3; round++)
+      gap_after_stall(round);
+  endtask
+
+  // Dense 128-byte packets with one idle ingress cycle, and egr_ready low for 40 cycles from 0 to 23
+  // edges after it, between two reads: stall_cycles must grow by exactly 40.
+  task automatic stall_tests();
+    int trials = 3;
+    for (int p = 0; p < P; p++) begin
+      monitor[p].stall_values.delete();
+      stream[p].flush();
+      stream[p].set_segs(1, 1);
+      add_request(p, 0, 220);
+      stream[p].gap(30);
+      for (int i = 0; i < trials; i++) begin
+        repeat (12)
+          add_packet(p, 2 * BYTES, 0);
+        arm_stall(p, p + P * i, 40);
+        stream[p].flush();
+        stream[p].mark_next = 1;
+        stream[p].gap(1);
+        repeat (40)
+          add_packet(p, 2 * BYTES, 0);
+        stream[p].gap(10);
+        add_request(p, 0, 221 + i);
+        stream[p].gap(30);
+      end
+    end
+    settle(2000, "isolated egress stalls");
+    for (int p = 0; p < P; p++) begin
+      if (monitor[p].stall_values.size() != trials + 1)
+        fail($sformatf("port %0d: %0d responses around the egress stalls", p, monitor[p].stall_values.size()));
+      else
+        for (int i = 0; i < trials; i++)
+          fail_if_not(monitor[p].stall_values[i + 1] - monitor[p].stall_values[i] == 40,
+                      $sformatf("port %0d: a stall of 40 cycles %0d edges after the idle ingress cycle added %0d to stall_cycles",
+                                p, p + P * i, monitor[p].stall_values[i + 1] - monitor[p].stall_values[i]));
+    end
+  endtask
+
   // verdict
   function automatic void finish_run();
     int latency;
@@ -1738,6 +2143,13 @@ module hrn_tb;
       $display("port %0d: packets %0d, counted %0d (at least %0d), latency %0d, responses %0d, longest response wait %0d",
                p, monitor[p].kept_seen, monitor[p].counted, expect_counted[p], monitor[p].latency_max,
                responses_total[p], monitor[p].response_wait_max);
+    end
+    for (int p = 0; p < P; p++) begin
+      if (monitor[p].cut_responses > 0)
+        $display("port %0d: %0d responses behind cut packets, the latest %0d cycles after the last data word", p,
+                 monitor[p].cut_responses, monitor[p].cut_distance_max);
+      if (monitor[p].gap_words > 0)
+        $display("port %0d: %0d words closed for a response gap in full traffic", p, monitor[p].gap_words);
     end
     $display("FIGURE latency_cycles %0d", latency);
     if (total_counted == 0)
@@ -1786,6 +2198,8 @@ module hrn_tb;
       ready_low[p] = 0;
       expect_counted[p] = 0;
       responses_total[p] = 0;
+      stall_length[p] = 0;
+      stall_from[p] = 0;
       set_egress(p, EGR_ON);
     end
 

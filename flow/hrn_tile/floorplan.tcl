@@ -71,7 +71,7 @@ set middle [expr {($planes_west + $planes_east) / 2.0}]
 set north_markers [concat in_valid in_ready \
     [bus_bits in_seg_valid 4] [bus_bits in_seg_sop 4] [bus_bits in_seg_eop 4] \
     [bus_bits in_seg_start 24] [bus_bits in_seg_end 24] [bus_bits in_seg_delta 28]]
-set south_markers [concat out_valid out_ready out_gap out_cut \
+set south_markers [concat out_valid out_ready out_gap out_cut egr_stall \
     [bus_bits out_seg_valid 4] [bus_bits out_seg_sop 4] [bus_bits out_seg_eop 4] \
     [bus_bits out_seg_start 24] [bus_bits out_seg_end 24] [bus_bits out_seg_delta 28]]
 foreach edge {north south} markers [list $north_markers $south_markers] {

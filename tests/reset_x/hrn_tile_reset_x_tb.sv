@@ -33,6 +33,7 @@ module hrn_tile_reset_x_tb;
   logic                cfg_rsp_last;
   logic [63:0]         cfg_rsp_data;
   logic                rsp_gap_req;
+  logic                egr_stall;
   logic [3:0]          scan_out;
 
   hrn_tile dut (
@@ -67,6 +68,7 @@ module hrn_tile_reset_x_tb;
     .cfg_rsp_last  (cfg_rsp_last),
     .cfg_rsp_data  (cfg_rsp_data),
     .rsp_gap_req   (rsp_gap_req),
+    .egr_stall     (egr_stall),
     .scan_out      (scan_out)
   );
 
@@ -119,6 +121,7 @@ module hrn_tile_reset_x_tb;
     cfg_req_data = '0;
     out_ready = 1'b1;
     rsp_gap_req = 1'b0;
+    egr_stall = 1'b0;
 
     for (int edge_number = 1; edge_number <= release_edge + RUN_EDGES; edge_number++) begin
       @(posedge clk);

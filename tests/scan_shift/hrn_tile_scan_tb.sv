@@ -14,6 +14,7 @@ module hrn_tile_scan_tb;
   logic [127:0] cfg_req_data = '0;
   logic [1:0] cfg_req_slot = '0;
   logic rsp_gap_req = 1'b0;
+  logic egr_stall = 1'b0;
   logic in_valid = 1'b0;
   logic [511:0] in_data = '0;
   logic [27:0] in_seg_delta = '0;
