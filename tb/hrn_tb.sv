@@ -2117,16 +2117,31 @@ module hrn_tb;
         add_request(p, 0, 221 + i);
         stream[p].gap(30);
       end
+
+      // a stall of 200 cycles that begins after two words have left the tile, so that the tile holds
+      // nothing while egr_ready is low and no stall cycle may be counted
+      stream[p].flush();
+      stream[p].mark_next = 1;
+      repeat (2)
+        add_packet(p, BYTES, 0);
+      arm_stall(p, 20, 200);
+      stream[p].gap(240);
+      add_request(p, 0, 221 + trials);
+      stream[p].gap(30);
     end
     settle(2000, "isolated egress stalls");
     for (int p = 0; p < P; p++) begin
-      if (monitor[p].stall_values.size() != trials + 1)
+      if (monitor[p].stall_values.size() != trials + 2)
         fail($sformatf("port %0d: %0d responses around the egress stalls", p, monitor[p].stall_values.size()));
-      else
+      else begin
         for (int i = 0; i < trials; i++)
           fail_if_not(monitor[p].stall_values[i + 1] - monitor[p].stall_values[i] == 40,
                       $sformatf("port %0d: a stall of 40 cycles %0d edges after the idle ingress cycle added %0d to stall_cycles",
                                 p, p + P * i, monitor[p].stall_values[i + 1] - monitor[p].stall_values[i]));
+        fail_if_not(monitor[p].stall_values[trials + 1] == monitor[p].stall_values[trials],
+                    $sformatf("port %0d: a stall of 200 cycles with the tile empty added %0d to stall_cycles", p,
+                              monitor[p].stall_values[trials + 1] - monitor[p].stall_values[trials]));
+      end
     end
   endtask
 
