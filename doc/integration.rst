@@ -46,7 +46,37 @@ Timing
      - 40% of its clock's period (256 ps for clk, 2 ns for scan_clk)
      - BUFx4_ASAP7_75t_L, 4 fF
 
-The budgets count from the mean clock arrival at the block's port registers.
+The budgets count from the clock arrival at the block's registers, not from
+the clock edge at the clock pin. The reference is the mean arrival over every
+register of the level that the clock reaches (the tiles' registers are not
+part of it at the top), taken midway between the early and late arrival on
+the final layout, and the constraints place the port delays at the register
+nearest that mean. Under the 5% derates a max delay (setup) counts from that
+register's late arrival and a min delay (hold) from its early arrival. At SS
+in func mode, for example, the MAC cluster's 224 ps count from the late
+arrival in the table below, so an ingress input may reach its pin 224 ps
+after it.
+
+The committed constraints measure this reference in a timing session of the
+flow. The stand-alone constraints of the hand-off (``make handoff-sdc``) carry
+it as numbers, one file for each level, mode and corner, since it moves with
+the corner, and any timing tool reads them on their own. ``make
+handoff-sdc-check`` times each SS and FF file against the committed
+constraints on the final netlists and SPEF and fails where a port group's
+worst setup or hold slack differs by more than 0.01 ps.
+
+The tables give the arrivals from the clock edge at the clock pin, with the
+assumed driver on that pin. Each interface's port registers are the registers
+that its inputs reach or that drive its outputs, each counted midway between
+its early and late arrival. In shift mode the timer holds the clock gates'
+rising clock arc off with scan_en high, so the rising edge of scan_clk
+reaches only the registers behind no clock gate, and the shift reference is
+their mean.
+
+.. include:: clock_arrivals_top.rst
+
+.. include:: clock_arrivals_tile.rst
+
 Every port goes straight into or out of a register. ing_ready and egr_valid
 are each the AND of two registers, the port's own and its reset register.
 rst_n is asynchronous to clk and is synchronized inside the block. scan_clk
@@ -87,8 +117,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each level's views into ``build/<level>/handoff/``
-from the final layout, and ``make scan-chains-tile scan-chains-top`` adds
-the chain files.
+from the final layout, ``make scan-chains-tile scan-chains-top`` adds
+the chain files, and ``make handoff-sdc`` the stand-alone constraints.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +146,13 @@ the chain files.
      - ``bumps.csv``
      - hrn_top
    * - SDC, func and shift
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``, as committed; they measure
+       the port delays' reference in a timing session on the built tree
+     - both
+   * - SDC, stand-alone, by mode and corner
+     - ``<level>.<mode>.<corner>.sdc`` (corner slow, typical or fast), the
+       committed constraints with the reference written out as numbers from
+       the final layout
      - both
    * - Scan chain definitions
      - ``<level>.scan_chains``
