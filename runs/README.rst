@@ -310,6 +310,37 @@ area without fill. A dash means the run did not measure it.
      - 0
      - 15,911 (own)
 
+   * - r23
+     - 0d1112b
+     - tile
+     - trial: flow and whole sign-off of the first repaired RTL (FAIL: electrical, ir, goals)
+     - +5.0
+     - 0
+     - +2.2 (sign-off +0.65)
+     - -
+     - 0
+     - 7,281
+   * - r23
+     - 8d61e5a
+     - tile
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (PASS)
+     - +4.9 (sign-off +4.6)
+     - 0
+     - +3.1 (sign-off +0.16)
+     - -
+     - 0
+     - 7,283
+   * - r23
+     - 8d61e5a
+     - top
+     - same run: GDS, hand-off, whole sign-off with its timing audit (PASS), own checks and hand-off constraints (pass)
+     - +12.0 (sign-off +10.7)
+     - 0
+     - +1.5 (sign-off +0.9)
+     - -
+     - 0
+     - 15,927 (own)
+
 Records
 -------
 
@@ -335,3 +366,4 @@ Records
 - r20-top-grid-columns.rst: the top's M9 straps by bump column and denser M5 at the band ends, flat timing's third attempt, and the release run.
 - r21-tile-clock-alignment.rst: the tiles' clocks aligned to the top's registers (flat timing met), hold buffers off the slowest paths at SS, and the top's whole sign-off with its timing audit.
 - r22-whole-signoff.rst: one make signoff of both levels from a clean checkout, SIGNOFF PASS at both and every own check passing.
+- r23-functional-repairs.rst: repairs of the configuration path and the stall counter, their bench tests, the layout trials, stand-alone hand-off constraints, and the release run of both levels.

@@ -11,120 +11,148 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 
 ![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), under the M8 and M9 meshes](doc/images/hrn_top_routed.png)
 
-The RTL is frozen at commit f0a9128. Both levels are routed and streamed at
-full size. **Release 1.3** is commit 9b04aa9: one `make signoff` from a
-clean checkout of it (run r22, build/ empty) built both levels, gave
-**SIGNOFF PASS** at hrn_tile (27 passed) and at hrn_top (29 passed, its
-timing audit included), and every one of the project's own checks passed,
-flat timing among them; it took 2 h 11 min. Commits after 9b04aa9 change only
-recorded figures, pictures and documents. See Release and Status.
+The RTL of this release is commit 8d61e5a (the repairs of the configuration
+path and the stall counter; the earlier freeze was f0a9128). Both levels are
+routed and streamed at full size. **Release 1.4** is commit 8d61e5a: one
+`make signoff` from a clean checkout of it (run r23, build/ empty) built
+both levels, gave **SIGNOFF PASS** at hrn_tile (27 passed) and at hrn_top
+(29 passed, its timing audit included), and every one of the project's
+own checks passed, the stand-alone hand-off constraints among them; it took
+2 h 22 min. Commits after 8d61e5a change only recorded figures, pictures and
+documents, except 42e5ba3 (one more stall test in the bench) and cd5982c
+(the hand-off constraint sessions' port group for the tile's new egr_stall
+input, which the run's checkout took before its own checks; the first
+attempt of that own check, outside the run, stopped on the port). See
+Release and Status.
 
 ## Targets and results
 
-Figures come from release run r22 (a clean checkout of 9b04aa9, `make
-signoff`: runs/r22-whole-signoff.rst), unless the Run column names another
-run. Bench figures come from the RTL of f0a9128 with the bench of that
-commit, as sign-off ran it in r22. The runs are described in runs/.
+Figures come from release run r23 (a clean checkout of 8d61e5a, `make
+signoff`: runs/r23-functional-repairs.rst), unless the Run column names
+another run. Bench figures come from the RTL and bench of 8d61e5a, as
+sign-off ran them in r23. The runs are described in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +12.6 ps, top +13.7 ps; flat +10.85 ps | r22 |
-| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +2.0 ps, top +1.6 ps (both modes, every corner); flat +1.99 ps (func) and +1.64 ps (shift) at FF | r22 |
-| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels | r22 |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +4.6 ps, top +10.7 ps; flat +11.49 ps | r23 |
+| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +0.16 ps, top +0.9 ps (both modes, every corner); flat +0.16 ps (func) and +0.16 ps (shift) at FF | r23 |
+| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels; in shift mode the timer holds the clock gates' rising clock arc off, so only registers behind no gate are timed (see Status) | r23 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s in both packet orders | r17 |
-| Egress throughput in sign-off's bench | at least 6,400 Gb/s | 6,400 Gb/s at both levels | r22 |
-| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r22 |
-| Tile utilization at the start of placement | 62% | 62.0% | r22 |
-| Channels between tiles | at most 12 um | 8.02 um | r22 |
-| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r22 |
-| Scan chain balance | within 5% | tile 0.0%, top 0.1% | r22 |
-| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at both levels | r22 |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r22 |
-| SLVT share | at most 28% of cells | tile 10.16%, top 3.27% | r22 |
-| Hold buffers | under 7% of cell area | tile 2.71%, top 6.71% | r22 |
-| Clock skew | 60 ps in a tile, 120 ps across the block | 28.8 ps in a tile, 53.6 ps across the block (flat, SS) | r22 |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.558% (VDD), 0.500% (VSS); top 1.652% (VDD), 1.691% (VSS); sum at 1.25x 2.763% (VDD), 2.739% (VSS) | r22 |
-| Power under the virus | | tile 74.6 mW, block 732.2 mW | r22 |
-| Tile size | planned 38,000 cells | 38,717 cells (SLOTS = 4) | r22 |
-| Top's own logic | planned 30,000 cells | 74,408 cells after synthesis | r22 |
+| Egress throughput in sign-off's bench | at least 6,400 Gb/s | 6,400 Gb/s at both levels | r23 |
+| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r23 |
+| Tile utilization at the start of placement | 62% | 62.2% (outline fixed at RTL freeze) | r23 |
+| Channels between tiles | at most 12 um | 8.02 um | r23 |
+| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r23 |
+| Scan chain balance | within 5% | tile 0.0%, top 0.1% | r23 |
+| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at both levels; the stand-alone hand-off constraints time alike within 0.01 ps | r23 |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r23 |
+| SLVT share | at most 28% of cells | tile 12.04%, top 4.78% | r23 |
+| Hold buffers | under 7% of cell area | tile 2.85%, top 6.31% | r23 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | 39.5 ps in a tile, 72.5 ps across the block (flat, SS) | r23 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.478% (VDD), 0.530% (VSS); top 1.632% (VDD), 1.785% (VSS); sum at 1.25x 2.637% (VDD), 2.894% (VSS) | r23 |
+| Power under the virus | | tile 79.0 mW, block 766.9 mW | r23 |
+| Tile size | planned 38,000 cells | 38,730 cells (SLOTS = 4) | r23 |
+| Top's own logic | planned 30,000 cells | 74,621 cells after synthesis | r23 |
 
 The IR maps of both levels under the virus are in doc/images
-(hrn_top_VSS_ir.png and the others; the tile's from r20, whose maps r22
-drew again byte for byte, the top's from r22). Sign-off's own maps of the
+(hrn_top_VSS_ir.png and the others, from r23). Sign-off's own maps of the
 top are blank over the tiles; the maps of the layout tool's network
 (hrn_top_VSS_ir_network.png, hrn_top_VDD_ir_network.png, from `make
-ir-path` on the build of r22) show the tiles' pins over the tile areas as
-well as the bands.
+ir-path`, run r22) show the tiles' pins over the tile areas as well as the
+bands.
 
 ## Release
 
-Release 1.3 is commit 9b04aa9. A clean clone of it, with build/ an empty
-folder, ran `make signoff THREADS=8 CPUS=0-7` (r22): the flow and hand-off
+Release 1.4 is commit 8d61e5a. A clean clone of it, with build/ an empty
+folder, ran `make signoff THREADS=8 CPUS=0-7` (r23): the flow and hand-off
 of both levels, the sign-off command on each level with `--record`, and
 the project's own checks, with exit status 0.
 
 | Level | Verdict | Figures |
 |---|---|---|
-| hrn_tile | SIGNOFF PASS (27 passed, r22) | setup +12.6 ps, hold +2.0 ps, drop 0.558% / 0.500%, 74.6 mW, 46,388 cells |
-| hrn_top | SIGNOFF PASS (29 passed, r22) | setup +13.7 ps, hold +1.6 ps, drop 1.652% / 1.691%, 732.2 mW for the block, 100,739 placed cells |
+| hrn_tile | SIGNOFF PASS (27 passed, r23) | setup +4.6 ps, hold +0.16 ps, drop 0.478% / 0.530%, 79.0 mW, 38,730 synthesized cells |
+| hrn_top | SIGNOFF PASS (29 passed, r23) | setup +10.7 ps, hold +0.9 ps, drop 1.632% (VDD), 1.785% (VSS), 766.9 mW for the block |
 
 Both levels are SIGNOFF PASS in whole runs at the limits in the lock, and
 signoff/pending has no open row. `signoff run --release` was not run (neither
 level's configuration lists a fault case); the release is the `make
-signoff` run itself. The release goes out from the
-routed databases of that run (the hand-off of `make handoff`).
+signoff` run itself. The release goes out from the routed databases of that
+run (the hand-off of `make handoff` and `make handoff-sdc`).
 
-Release 1.2 (commit 300a275) joined the tile's clean-checkout run (r20)
-with the top's whole run on the same build (r21); its flat timing missed
-hold at FF by 2.26 ps.
+| Release | Commit | What changed |
+|---|---|---|
+| 1.4 | 8d61e5a | responses behind every cut packet, the response gap under egress backpressure and the stall counter repaired; stand-alone hand-off constraints (r23) |
+| 1.3 | 9b04aa9 | one clean-checkout `make signoff` of both levels (r22) |
+| 1.2 | 300a275 | the tile's clean-checkout run (r20) with the top's whole run (r21); flat hold at FF missed by 2.26 ps |
+
+Releases 1.0 to 1.3 carry the three faults that 1.4 repairs: a port can
+hang when a held configuration packet waits behind a packet that a wholly
+removed packet cut, a response can wait forever under egress backpressure
+once its gap is requested, and the stall counter misses stalls that begin
+with a bubble in the tile's output register. No ECO script or patch of an
+earlier release is retired: every stage of the flow runs in the layout of
+1.4.
 
 ## Status
 
 Done: the specification (doc/interface.rst) with the plan, the review table
-and the integration notes with the bump map (doc/), the reference model and
-the self-checking testbench (tb/; every mutant survivor of the last runs
-killed or shown to have no effect at the ports, r15), the RTL at SLOTS = 4
-(rtl/), constraints for the func and shift modes (constraints/), synthesis,
-floorplan, power grid, scan insertion, placement, clock trees, routing, the
-top's align stage, ECO, GDS and hand-off views at both levels (flow/), the
-scan chain files and the scan shift simulation, the four-state reset check,
+and the integration notes with the bump map and the clock arrival tables
+(doc/), the reference model and the self-checking testbench (tb/), the RTL at
+SLOTS = 4 (rtl/), constraints for the func and shift modes (constraints/),
+synthesis, floorplan, power grid, scan insertion, placement, clock trees,
+routing, the top's align stage, ECO, GDS and hand-off views at both levels
+(flow/), the stand-alone hand-off constraints and their check, the scan
+chain files and the scan shift simulation, the four-state reset check,
 equivalence of both final netlists with the RTL, flat timing and clock
 arrival spread, the cell mix checks, the scaled IR check, the IR maps and
 the drop-path tables, and the release runs from a clean checkout.
 
-Closed in this round (r22):
+Closed in this round (r23):
 
-- One `make signoff` of both levels from a clean checkout, with every own
-  check passing (r22). The `signoff` target runs the tile's sign-off on
-  cores of its own while the top's flow runs, since the top reads only the
-  tile's views; the whole run took 2 h 11 min, of which the top's sign-off
-  1 h 48 min, its timing audit going through about 190 to 205 of the top's
-  inputs a minute in each mode on an otherwise idle machine.
-- The layout with the tiles' clock alignment and the ECO's hold-buffer
-  recovery (r21) has had its whole sign-off: top setup +13.7 ps at SS
-  (release 1.2: +8.2), hold +1.6 ps at FF, flat hold +1.99 ps (func) and
-  +1.64 ps (shift) at FF.
-
-Earlier: the top's timing audit and flat timing (r21), the top's static
-drop (r20), the tile's drop, scan enable slew, the top's hold cells and its
-level check (r18, r19).
+- A held configuration packet no longer hangs a port behind a packet that a
+  wholly removed packet cut: the tile reports that its output stands inside
+  a cut packet, and the response leaves 32 cycles after the tile goes idle,
+  wherever the cut lies; a packet that no start has cut is never cut by a
+  response.
+- Under egress backpressure the response takes the gap's free cycle into the
+  egress staging's skid entry; once the gap is requested it leaves only in
+  the free cycle that the tile marks, so no word is closed for a response
+  that has left.
+- The stall counter counts the cycles in which egr_ready is low while the
+  tile holds a word.
+- The bench's tests of the three repairs fail on the release 1.3 RTL and pass
+  on 1.4 (runs config, reset, backpressure and directed).
+- Stand-alone hand-off constraints for each level, mode and corner, timed
+  against the committed ones at SS and FF in both modes; the integration
+  notes give the clock arrival at the port registers of each interface.
+- The synthesis script's comment on the late derate says what is done.
+- The specification's Throughput, Segmented bus, Ingress rules,
+  Configuration and Counters sections, the pin layer in the integration
+  notes, and rows 4 and 15 of the review table with the review of the
+  repair (E1 to E4).
 
 Open: nothing in signoff/pending.
 
-Noticed and left: the top's own logic is 74,408 cells against the plan's
-30,000 (within the size limit); the design waits for the next packet end
-before it sends a pending response behind a data packet that a wholly
-removed packet cut, so a response could wait as long as traffic stops there
-(r15); the tile's and the top's hold at the fast corner are met by 2 ps or
-less in sign-off; the top's hold cells are 6.71% of its cell area, near
-the 7% limit; in shift mode the tiles' clocks arrive in another order than
-in func mode, so after the align stage u_tile0 to u_tile2 lie 10 to 11 ps after
-the top's registers there (r21); sign-off's rtl check of the tile (its
-synthesized netlist against the RTL) noted one of 29,450 compare points
-settled by 20,000 random cycles rather than a proof (u_ctrl.step[23]); the
-top's timing audit ran about five times faster in r22 than in r21 (190 to
-205 against 26 to 43 inputs a minute), on another machine of the same kind
-and with nothing beside it, so its time depends much on the machine.
+Noticed and left: in shift mode, with scan_en high, the timer holds the
+clock gates' unconditional rising clock arc off, so the rising edge of
+scan_clk reaches 386 of the top's 25,594 registers and 12 of the tile's
+9,606 in the hand-off constraint sessions (r23), and the shift of gated
+flops is not timed there; the shift reference of the constraints is the
+mean of those registers. Whether sign-off's own shift sessions see the same
+was not traced. The tile's hold at FF is met by 0.16 ps in sign-off. The tile
+draws 79.0 mW under the virus against 74.6 mW in r22, with 14% more wire
+after the clock buffers' padding. The top's hold at FF is met by 0.9 ps in sign-off (shift mode) and flat hold by 0.16 ps at FF; its VSS drop is 1.785% against its 1.8% share, and the sum at 1.25 times 2.894% against 3%. The top's own logic is
+74,621 cells against the plan's 30,000 (within the size limit).
+Sign-off's mutants of the release run that survive in the new logic: at
+the top, bit 0 of a tile's idle count stuck at 0 (no run asks for a gap
+while the egress stands drained inside a cut packet) and an end-of-packet
+bit of the extractor's record of the tile's stream stuck at 0 (argued
+without effect at the ports, since the tile's own cut report covers the
+same cases, not shown by a test). The tile's survivor of the stall count's
+residue flag stuck at 1 is killed by the test added after the release
+(42e5ba3; sign-off's mutants item on the tile run again with it). The bench cannot check the second form of the gap
+fault with short packets throughout, since such traffic makes legitimate
+short words; it checks it where the short packets give way to full words.
 
 ## Use
 
@@ -144,7 +172,8 @@ failed`.
 | `make handoff` | netlists, SPEF, constraints, GDS, the bump map and the tile's LEF and Liberty in build/LEVEL/handoff |
 | `make scan-chains-tile`, `scan-chains-top` | the scan chain files of the hand-off |
 | `make signoff` | the flow and hand-off, the sign-off command on both levels (`--record`; the tile's beside the top's flow), then the project's own checks |
-| `make own-checks` | floorplan, scan, reset, cell mix, flat timing, skew, scaled IR and IR maps |
+| `make own-checks` | floorplan, scan, reset, cell mix, flat timing, skew, scaled IR, IR maps and the stand-alone hand-off constraints |
+| `make handoff-sdc`, `handoff-sdc-check` | stand-alone hand-off constraints for each level, mode and corner, and their timing against the committed ones |
 | `make ir-path` | the drop along each rail's worst path, layer by layer, at both levels |
 | `make equivalence-tile`, `equivalence-top` | proves the final netlist equal to the RTL |
 | `make pictures` | pictures of the routed levels |
