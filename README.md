@@ -118,8 +118,8 @@ Closed in this round (r23):
   egress staging's skid entry; once the gap is requested it leaves only in
   the free cycle that the tile marks, so no word is closed for a response
   that has left.
-- The stall counter counts the cycles in which egr_ready is low while the
-  tile holds a word.
+- The stall counter is counted at the port, as the interface specification
+  defines it (Configuration, Counters).
 - The bench's tests of the three repairs fail on the release 1.3 RTL and pass
   on 1.4 (runs config, reset, backpressure and directed).
 - Stand-alone hand-off constraints for each level, mode and corner, timed
