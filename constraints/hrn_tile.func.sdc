@@ -31,7 +31,7 @@ set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # south edge, to egress staging and the configuration responder
-set egress [get_ports {out_valid out_gap out_cut out_data[*] out_seg_* cfg_rsp_*}]
+set egress [get_ports {out_valid out_gap out_data[*] out_seg_* cfg_rsp_*}]
 set_output_delay {*}$outside -max [expr {0.45 * $period}] $egress
 set_output_delay {*}$outside -min 0 $egress
 set from_top_registers [get_ports {out_ready rsp_gap_req egr_stall rst_n}]

@@ -247,8 +247,12 @@ cut lies and whatever the bytes of the cutting packets (configuration packets,
 held or not, and data packets whose bytes so far are all removed). With
 egr_ready high the response is then presented 32 cycles after the cut
 packet's last egress word, or in the cycle after it is complete if that is
-later. A packet that no start has cut is never cut by a response, however
-long its ingress pauses.
+later. The 32 cycles count only while the tile's stream stands inside the cut
+packet, so kept bytes of a later packet that reach the tile end the count. If
+the tile has closed a word for the response gap (see Response format) before
+the 32nd cycle, the response goes out in that gap's free cycle instead. A
+packet that no start has cut is never cut by a response, however long its
+ingress pauses.
 
 Counters
 ~~~~~~~~
@@ -534,6 +538,12 @@ Ports of hrn_tile
      - 128
      - north
      - the configuration packet's 16 bytes, byte 0 in bits 7:0
+   * - in_cut
+     - in
+     - 1
+     - north
+     - a configuration start at the ingress has cut the packet that stands
+       open in the tile's input stream (from a top register)
    * - out_valid, out_ready
      - out, in
      - 1, 1
@@ -558,12 +568,9 @@ Ports of hrn_tile
      - out
      - 1
      - south
-     - with out_valid low, the free cycle of a response gap
-   * - out_cut
-     - out
-     - 1
-     - south
-     - the output stream stands inside a packet that a start has cut
+     - with out_valid low, a cycle that may carry the response: the free
+       cycle of a response gap, or a cycle after 31 idle ones behind a cut
+       packet
    * - rsp_gap_req
      - in
      - 1

@@ -26,7 +26,6 @@ module hrn_egress_stage
   input  logic [SEGS*POS_W-1:0]   rsp_seg_end,
   input  logic [SEGS*DELTA_W-1:0] rsp_seg_delta,
   output logic                    rsp_left,
-  input  logic                    cut_wait,
   input  logic                    gap_wait,
 
   output logic                    egr_stall,
@@ -55,8 +54,6 @@ module hrn_egress_stage
   logic              ready_reg;
   logic              stream_open;
   logic              stream_open_next;
-  logic [4:0]        drain_count;
-  logic              drained;
   logic              tile_take;
   logic              tile_word_valid;
   logic              arrival;
@@ -91,17 +88,13 @@ module hrn_egress_stage
   assign main_free = ~main_valid | leave;
   assign rsp_left = leave & main_response;
 
-  // A data packet that a start has cut never ends on the egress, and a held configuration packet
-  // may wait for this response. Once the tile has offered nothing for 32 cycles with out_ready high,
-  // every byte of the cut packet has left, so the stream counts as between packets.
-  assign drained = &drain_count;
-
   // The response takes a free cycle as a tile word would, into the skid entry if the output register
-  // is held. Once the gap is requested it takes only the free cycle that the tile marks for it, or
-  // the drained stream behind a cut packet, so that no word is closed for a response that has left.
+  // is held. The tile marks the cycles that may carry it behind a cut packet and the free cycle of a
+  // gap (out_gap); once the gap is requested the response takes only those, so that no word is
+  // closed for a response that has left.
   // A response in the skid entry is only a flag: the responder's buffer holds its bytes until it has
   // left, since the extractor sends no request before that.
-  assign rsp_take = rsp_valid & ~out_valid & ready_reg & (gap_wait ? (out_gap | drained) : (~stream_open | drained));
+  assign rsp_take = rsp_valid & ~out_valid & ready_reg & (out_gap | (~gap_wait & ~stream_open));
   assign arrival = tile_take | rsp_take;
 
   assign main_valid_next = main_free ? (skid_valid | arrival) : 1'b1;
@@ -113,7 +106,6 @@ module hrn_egress_stage
       skid_valid <= 1'b0;
       ready_reg <= 1'b0;
       stream_open <= 1'b0;
-      drain_count <= '0;
       skid_response <= 1'b0;
       egr_stall <= 1'b0;
     end else begin
@@ -128,11 +120,6 @@ module hrn_egress_stage
         stream_open <= stream_open_next;
       end else if (rsp_take) begin
         stream_open <= 1'b0;
-      end
-      if (~cut_wait | out_valid | ~ready_reg) begin
-        drain_count <= '0;
-      end else if (~drained) begin
-        drain_count <= drain_count + 5'd1;
       end
     end
   end

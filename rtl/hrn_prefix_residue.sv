@@ -6,7 +6,7 @@ module hrn_prefix_residue
   input  logic                          scan_en,
   input  logic                          advance,
   input  logic                          rsp_gap_req,
-  input  logic                          idle_long,
+  input  logic                          drained,
 
   input  logic                          s2_valid,
   input  logic [DATA_W-1:0]             s2_data,
@@ -18,6 +18,7 @@ module hrn_prefix_residue
 
   output logic                          front_stall,
   output logic                          residue_held,
+  output logic                          gap_pending,
 
   output logic [DATA_W-1:0]             s3_data,
   output logic                          s3_emit,
@@ -47,6 +48,7 @@ module hrn_prefix_residue
   logic                       open;
   logic                       gap_request;
   logic                       gap_done;
+  logic                       drain_took;
 
   // candidate ends: 0 to SEGS ahead of segment k, then ahead of the data of segment k
   localparam int ENDS = 2 * SEGS + 1;
@@ -102,14 +104,15 @@ module hrn_prefix_residue
   end
 
   // A response gap closes the word after the next packet end, and its free cycle is marked, since
-  // the egress staging sends the response in that cycle only. No gap starts once the tile has been
-  // idle for 28 cycles: the egress staging may then send the response behind a cut packet at the
-  // 32nd, and a free cycle made later could reach it after the response has left.
+  // the egress staging then sends the response in that cycle only. Behind a cut packet the response
+  // may leave earlier, in a cycle that the drain count marks. So no closure starts in that cycle or
+  // after the response has left in it, and once a closure has started (gap_pending) it is finished
+  // whatever the count does, and the count marks no cycle until the request ends.
   logic gap_mode;
   logic free_cycle;
   logic [SEGS-1:0] blocked;
 
-  assign gap_mode = gap_request & ~gap_done & ~idle_long;
+  assign gap_mode = gap_request & ~gap_done & (gap_pending | ~(drain_took | drained));
   assign free_cycle = gap_mode & ~open & fill_zero;
 
   always_comb begin
@@ -374,6 +377,8 @@ module hrn_prefix_residue
       open <= 1'b0;
       gap_request <= 1'b0;
       gap_done <= 1'b0;
+      gap_pending <= 1'b0;
+      drain_took <= 1'b0;
     end else begin
       lower_limit <= step_next.lower;
       fill_zero <= step_next.zero;
@@ -384,6 +389,8 @@ module hrn_prefix_residue
       open <= step_next.open;
       gap_request <= rsp_gap_req;
       gap_done <= gap_request & (gap_done | free_cycle);
+      gap_pending <= gap_request & (gap_pending | (gap_mode & ~step_next.open));
+      drain_took <= gap_request & (drain_took | (drained & ~gap_pending));
     end
   end
 

@@ -19,6 +19,7 @@ module hrn_tile
   input  logic                    cfg_req_valid,
   input  logic [1:0]              cfg_req_slot,
   input  logic [8*CFG_BYTES-1:0]  cfg_req_data,
+  input  logic                    in_cut,
 
   output logic                    out_valid,
   input  logic                    out_ready,
@@ -30,7 +31,6 @@ module hrn_tile
   output logic [SEGS*POS_W-1:0]   out_seg_end,
   output logic [SEGS*DELTA_W-1:0] out_seg_delta,
   output logic                    out_gap,
-  output logic                    out_cut,
 
   output logic                    cfg_rsp_valid,
   output logic                    cfg_rsp_last,
@@ -164,19 +164,24 @@ module hrn_tile
   logic pipe_busy;
   logic stall_cycle;
 
-  // idle cycles at the output, counted as the egress staging counts them
-  logic [4:0] idle_count;
-  logic       idle_long;
-
-  assign idle_long = idle_count == 5'd28;
+  // Behind a cut packet the response may leave once the output has stood idle for 32 cycles with
+  // out_ready high. The count is kept in the tile, not in the egress staging, so that the fill stage
+  // decides a gap closure on the same count that releases the response.
+  logic       tail_cut;
+  logic [4:0] drain_count;
+  logic       drained;
+  logic       gap_pending;
+  logic       gap_free;
 
   always_ff @(posedge clk) begin
-    if (reset || out_valid || !out_ready) begin
-      idle_count <= '0;
-    end else if (!idle_long) begin
-      idle_count <= idle_count + 5'd1;
+    if (reset || out_valid || !out_ready || !(in_cut || tail_cut)) begin
+      drain_count <= '0;
+    end else if (!(&drain_count)) begin
+      drain_count <= drain_count + 5'd1;
     end
   end
+
+  assign drained = (&drain_count) & ~out_valid;
 
   // S2: segment decoder, with the control unit beside it
   logic                          setting_enable;
@@ -222,7 +227,7 @@ module hrn_tile
     .s2_data_sum     (s2_data_sum),
     .s2_jump_end     (s2_jump_end),
     .s2_jump_data    (s2_jump_data),
-    .tail_cut        (out_cut)
+    .tail_cut        (tail_cut)
   );
 
   hrn_ctrl u_ctrl (
@@ -270,7 +275,7 @@ module hrn_tile
     .scan_en         (scan_en),
     .advance         (advance),
     .rsp_gap_req     (rsp_gap_req),
-    .idle_long       (idle_long),
+    .drained         (drained),
     .s2_valid        (s2_valid),
     .s2_data         (s2_data),
     .s2_seg          (s2_seg),
@@ -280,6 +285,7 @@ module hrn_tile
     .s2_jump_data    (s2_jump_data),
     .front_stall     (front_stall),
     .residue_held    (residue_held),
+    .gap_pending     (gap_pending),
     .s3_data         (s3_data),
     .s3_emit         (s3_emit),
     .s3_gap          (s3_gap),
@@ -331,7 +337,7 @@ module hrn_tile
     .s3_piece_delta  (s3_piece_delta),
     .rotated         (rotated),
     .out_valid       (out_valid),
-    .out_gap         (out_gap),
+    .out_gap         (gap_free),
     .pipe_busy       (pipe_busy),
     .out_data        (out_data),
     .out_seg_valid   (out_seg_valid),
@@ -341,6 +347,10 @@ module hrn_tile
     .out_seg_end     (out_seg_end),
     .out_seg_delta   (out_seg_delta)
   );
+
+  // the cycles that may carry the response: a gap's free cycle, or the drained output behind a cut
+  // packet while no word is closed for the gap
+  assign out_gap = gap_free | (drained & ~gap_pending);
 
   // Stall cycles are counted at the port: egr_ready low, from a top register, while any stage held a
   // word or residue bytes in the same cycle. out_ready alone misses the cycle in which the egress

@@ -47,6 +47,7 @@ module hrn_top
   logic                    cfg_req_valid [PORTS];
   logic [1:0]              cfg_req_slot  [PORTS];
   logic [8*CFG_BYTES-1:0]  cfg_req_data  [PORTS];
+  logic                    in_cut        [PORTS];
   logic                    out_valid     [PORTS];
   logic                    out_ready     [PORTS];
   logic [DATA_W-1:0]       out_data      [PORTS];
@@ -57,7 +58,6 @@ module hrn_top
   logic [SEGS*POS_W-1:0]   out_seg_end   [PORTS];
   logic [SEGS*DELTA_W-1:0] out_seg_delta [PORTS];
   logic                    out_gap       [PORTS];
-  logic                    out_cut       [PORTS];
   logic                    egr_stall     [PORTS];
   logic                    cfg_rsp_valid [PORTS];
   logic                    cfg_rsp_last  [PORTS];
@@ -102,7 +102,6 @@ module hrn_top
     logic                    rsp_valid;
     logic                    rsp_take;
     logic                    rsp_left;
-    logic                    held_cut;
     logic [DATA_W-1:0]       rsp_data;
     logic [SEGS-1:0]         rsp_seg_valid;
     logic [SEGS-1:0]         rsp_seg_sop;
@@ -162,7 +161,7 @@ module hrn_top
       .cfg_req_slot   (cfg_req_slot[p]),
       .cfg_req_data   (cfg_req_data[p]),
       .rsp_done       (rsp_left),
-      .held_cut       (held_cut)
+      .held_cut       (in_cut[p])
     );
 
     hrn_cfg_responder u_responder (
@@ -208,7 +207,6 @@ module hrn_top
       .rsp_seg_end    (rsp_seg_end),
       .rsp_seg_delta  (rsp_seg_delta),
       .rsp_left       (rsp_left),
-      .cut_wait       (held_cut | out_cut[p]),
       .gap_wait       (rsp_gap_req[p]),
       .egr_stall      (egr_stall[p]),
       .egr_valid      (egr_valid[p]),
@@ -241,6 +239,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[0]),
     .cfg_req_slot  (cfg_req_slot[0]),
     .cfg_req_data  (cfg_req_data[0]),
+    .in_cut        (in_cut[0]),
     .out_valid     (out_valid[0]),
     .out_ready     (out_ready[0]),
     .out_data      (out_data[0]),
@@ -251,7 +250,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[0]),
     .out_seg_delta (out_seg_delta[0]),
     .out_gap       (out_gap[0]),
-    .out_cut       (out_cut[0]),
     .egr_stall     (egr_stall[0]),
     .cfg_rsp_valid (cfg_rsp_valid[0]),
     .cfg_rsp_last  (cfg_rsp_last[0]),
@@ -277,6 +275,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[1]),
     .cfg_req_slot  (cfg_req_slot[1]),
     .cfg_req_data  (cfg_req_data[1]),
+    .in_cut        (in_cut[1]),
     .out_valid     (out_valid[1]),
     .out_ready     (out_ready[1]),
     .out_data      (out_data[1]),
@@ -287,7 +286,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[1]),
     .out_seg_delta (out_seg_delta[1]),
     .out_gap       (out_gap[1]),
-    .out_cut       (out_cut[1]),
     .egr_stall     (egr_stall[1]),
     .cfg_rsp_valid (cfg_rsp_valid[1]),
     .cfg_rsp_last  (cfg_rsp_last[1]),
@@ -313,6 +311,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[2]),
     .cfg_req_slot  (cfg_req_slot[2]),
     .cfg_req_data  (cfg_req_data[2]),
+    .in_cut        (in_cut[2]),
     .out_valid     (out_valid[2]),
     .out_ready     (out_ready[2]),
     .out_data      (out_data[2]),
@@ -323,7 +322,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[2]),
     .out_seg_delta (out_seg_delta[2]),
     .out_gap       (out_gap[2]),
-    .out_cut       (out_cut[2]),
     .egr_stall     (egr_stall[2]),
     .cfg_rsp_valid (cfg_rsp_valid[2]),
     .cfg_rsp_last  (cfg_rsp_last[2]),
@@ -349,6 +347,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[3]),
     .cfg_req_slot  (cfg_req_slot[3]),
     .cfg_req_data  (cfg_req_data[3]),
+    .in_cut        (in_cut[3]),
     .out_valid     (out_valid[3]),
     .out_ready     (out_ready[3]),
     .out_data      (out_data[3]),
@@ -359,7 +358,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[3]),
     .out_seg_delta (out_seg_delta[3]),
     .out_gap       (out_gap[3]),
-    .out_cut       (out_cut[3]),
     .egr_stall     (egr_stall[3]),
     .cfg_rsp_valid (cfg_rsp_valid[3]),
     .cfg_rsp_last  (cfg_rsp_last[3]),
@@ -385,6 +383,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[4]),
     .cfg_req_slot  (cfg_req_slot[4]),
     .cfg_req_data  (cfg_req_data[4]),
+    .in_cut        (in_cut[4]),
     .out_valid     (out_valid[4]),
     .out_ready     (out_ready[4]),
     .out_data      (out_data[4]),
@@ -395,7 +394,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[4]),
     .out_seg_delta (out_seg_delta[4]),
     .out_gap       (out_gap[4]),
-    .out_cut       (out_cut[4]),
     .egr_stall     (egr_stall[4]),
     .cfg_rsp_valid (cfg_rsp_valid[4]),
     .cfg_rsp_last  (cfg_rsp_last[4]),
@@ -421,6 +419,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[5]),
     .cfg_req_slot  (cfg_req_slot[5]),
     .cfg_req_data  (cfg_req_data[5]),
+    .in_cut        (in_cut[5]),
     .out_valid     (out_valid[5]),
     .out_ready     (out_ready[5]),
     .out_data      (out_data[5]),
@@ -431,7 +430,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[5]),
     .out_seg_delta (out_seg_delta[5]),
     .out_gap       (out_gap[5]),
-    .out_cut       (out_cut[5]),
     .egr_stall     (egr_stall[5]),
     .cfg_rsp_valid (cfg_rsp_valid[5]),
     .cfg_rsp_last  (cfg_rsp_last[5]),
@@ -457,6 +455,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[6]),
     .cfg_req_slot  (cfg_req_slot[6]),
     .cfg_req_data  (cfg_req_data[6]),
+    .in_cut        (in_cut[6]),
     .out_valid     (out_valid[6]),
     .out_ready     (out_ready[6]),
     .out_data      (out_data[6]),
@@ -467,7 +466,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[6]),
     .out_seg_delta (out_seg_delta[6]),
     .out_gap       (out_gap[6]),
-    .out_cut       (out_cut[6]),
     .egr_stall     (egr_stall[6]),
     .cfg_rsp_valid (cfg_rsp_valid[6]),
     .cfg_rsp_last  (cfg_rsp_last[6]),
@@ -493,6 +491,7 @@ module hrn_top
     .cfg_req_valid (cfg_req_valid[7]),
     .cfg_req_slot  (cfg_req_slot[7]),
     .cfg_req_data  (cfg_req_data[7]),
+    .in_cut        (in_cut[7]),
     .out_valid     (out_valid[7]),
     .out_ready     (out_ready[7]),
     .out_data      (out_data[7]),
@@ -503,7 +502,6 @@ module hrn_top
     .out_seg_end   (out_seg_end[7]),
     .out_seg_delta (out_seg_delta[7]),
     .out_gap       (out_gap[7]),
-    .out_cut       (out_cut[7]),
     .egr_stall     (egr_stall[7]),
     .cfg_rsp_valid (cfg_rsp_valid[7]),
     .cfg_rsp_last  (cfg_rsp_last[7]),

@@ -26,7 +26,7 @@ set port_groups [dict get {
     hrn_tile {
         ingress {in_valid in_data[*] in_seg_* cfg_req_*}
         in_ready {in_ready}
-        egress {out_valid out_gap out_cut out_data[*] out_seg_* cfg_rsp_*}
+        egress {out_valid out_gap out_data[*] out_seg_* cfg_rsp_*}
         from_top {out_ready rsp_gap_req egr_stall}
         reset {rst_n}
         scan_in {scan_in[*]}

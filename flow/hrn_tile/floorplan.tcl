@@ -68,10 +68,10 @@ proc bus_bits {name width} {
     return $bits
 }
 set middle [expr {($planes_west + $planes_east) / 2.0}]
-set north_markers [concat in_valid in_ready \
+set north_markers [concat in_valid in_ready in_cut \
     [bus_bits in_seg_valid 4] [bus_bits in_seg_sop 4] [bus_bits in_seg_eop 4] \
     [bus_bits in_seg_start 24] [bus_bits in_seg_end 24] [bus_bits in_seg_delta 28]]
-set south_markers [concat out_valid out_ready out_gap out_cut egr_stall \
+set south_markers [concat out_valid out_ready out_gap egr_stall \
     [bus_bits out_seg_valid 4] [bus_bits out_seg_sop 4] [bus_bits out_seg_eop 4] \
     [bus_bits out_seg_start 24] [bus_bits out_seg_end 24] [bus_bits out_seg_delta 28]]
 foreach edge {north south} markers [list $north_markers $south_markers] {

@@ -18,9 +18,9 @@ module hrn_tile_reset_x_tb;
   logic                cfg_req_valid;
   logic [1:0]          cfg_req_slot;
   logic [127:0]        cfg_req_data;
+  logic                in_cut;
   logic                out_valid;
   logic                out_gap;
-  logic                out_cut;
   logic                out_ready;
   logic [511:0]        out_data;
   logic [SEGS-1:0]     out_seg_valid;
@@ -53,6 +53,7 @@ module hrn_tile_reset_x_tb;
     .cfg_req_valid (cfg_req_valid),
     .cfg_req_slot  (cfg_req_slot),
     .cfg_req_data  (cfg_req_data),
+    .in_cut        (in_cut),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data),
@@ -63,7 +64,6 @@ module hrn_tile_reset_x_tb;
     .out_seg_end   (out_seg_end),
     .out_seg_delta (out_seg_delta),
     .out_gap       (out_gap),
-    .out_cut       (out_cut),
     .cfg_rsp_valid (cfg_rsp_valid),
     .cfg_rsp_last  (cfg_rsp_last),
     .cfg_rsp_data  (cfg_rsp_data),
@@ -119,6 +119,7 @@ module hrn_tile_reset_x_tb;
     cfg_req_valid = 1'b0;
     cfg_req_slot = '0;
     cfg_req_data = '0;
+    in_cut = 1'b0;
     out_ready = 1'b1;
     rsp_gap_req = 1'b0;
     egr_stall = 1'b0;
@@ -135,7 +136,6 @@ module hrn_tile_reset_x_tb;
       if (edge_number >= 2) begin
         expect_known(edge_number, "out_valid", out_valid, 1);
         expect_known(edge_number, "out_gap", out_gap, 1);
-        expect_known(edge_number, "out_cut", out_cut, 1);
         expect_known(edge_number, "out_seg_valid", out_seg_valid, SEGS);
         expect_known(edge_number, "out_seg_sop", out_seg_sop, SEGS);
         expect_known(edge_number, "out_seg_eop", out_seg_eop, SEGS);
@@ -143,7 +143,6 @@ module hrn_tile_reset_x_tb;
         expect_known(edge_number, "cfg_rsp_last", cfg_rsp_last, 1);
         expect_value(edge_number, "out_valid", out_valid, 1, 0);
         expect_value(edge_number, "out_gap", out_gap, 1, 0);
-        expect_value(edge_number, "out_cut", out_cut, 1, 0);
         expect_value(edge_number, "cfg_rsp_valid", cfg_rsp_valid, 1, 0);
       end
 
