@@ -280,6 +280,7 @@ $(TOP_DIR)/layout.png: $(TOP_DIR)/final.odb $(TILE_DIR)/hrn_tile.lef scripts/lay
 include checks.mk
 include tools/equivalence.mk
 include tests/lane_toggle/lane_toggle.mk
+include tests/bench_slots3/bench_slots3.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/own_checks.mk
 include scripts/timing_checks.mk

@@ -2,8 +2,9 @@
 # Continuous integration: sign-off's lock, design, bench, mutant and coverage
 # checks at both levels, the full-size flow through detailed routing and GDS
 # at every level, the early sign-off check on each placed layout, equivalence
-# of each level's final netlist with the RTL, and the project's own checks of
-# floorplan, scan, reset, cell mix and routed slack.
+# of each level's final netlist with the RTL, the bench's random runs on
+# three-slot tiles, and the project's own checks of floorplan, scan, reset,
+# cell mix and routed slack.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -84,6 +85,7 @@ step floorplan_tile make check-floorplan-tile
 step floorplan_top make check-floorplan-top
 
 step lane_toggle make check-lane-toggle
+step bench_slots3 make check-bench-slots3
 step scan_tile make check-scan-tile
 step scan_top make check-scan-top
 step reset_tile make check-reset-x-tile

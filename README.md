@@ -162,6 +162,7 @@ at both levels, the full-size flow through detailed routing, GDS and
 hand-off at both levels, routed setup, hold and router DRC against
 signoff/pending, the early sign-off check of each placed layout, the
 floorplan and scan check, the lane toggle, scan shift and reset checks,
+the bench's random runs on three-slot tiles,
 the cell mix checks, flat timing and clock arrival spread, and equivalence
 of each final netlist with its RTL. It ends with a line `N passed, N
 failed`.
@@ -194,7 +195,7 @@ OpenROAD-flow-scripts at /opt/orfs/flow/platforms/asap7.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; SLOTS in hrn_pkg |
 | tb/ | reference model, testbench and its README |
-| tests/ | lane toggle, scan shift and reset checks |
+| tests/ | lane toggle, scan shift and reset checks, the bench at three slots |
 | doc/ | interface specification, plan, review table, integration notes, pictures |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts per level and stage |
