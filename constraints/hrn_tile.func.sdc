@@ -24,7 +24,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # north edge, from ingress staging and the configuration extractor
-set ingress [get_ports {in_valid in_data[*] in_seg_* cfg_req_*}]
+set ingress [get_ports {in_valid in_cut in_data[*] in_seg_* cfg_req_*}]
 set_input_delay {*}$outside -max [expr {0.55 * $period}] $ingress
 set_input_delay {*}$outside -min 0 $ingress
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports in_ready]

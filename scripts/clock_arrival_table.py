@@ -30,10 +30,10 @@ INTERFACES = {
     },
     "hrn_tile": {
         "all": "every register (the mean is the reference)",
-        "ingress": "in_valid, in_data, in_seg_*, cfg_req_*",
+        "ingress": "in_valid, in_cut, in_data, in_seg_*, cfg_req_*",
         "in_ready": "in_ready",
         "egress": "out_* outputs, cfg_rsp_*",
-        "from_top": "out_ready, rsp_gap_req",
+        "from_top": "out_ready, rsp_gap_req, egr_stall",
         "reset": "rst_n",
         "scan_in": "scan_in",
         "scan_out": "scan_out",

@@ -24,7 +24,7 @@ proc load_netlist {} {
 # its registers are not listed.
 set port_groups [dict get {
     hrn_tile {
-        ingress {in_valid in_data[*] in_seg_* cfg_req_*}
+        ingress {in_valid in_cut in_data[*] in_seg_* cfg_req_*}
         in_ready {in_ready}
         egress {out_valid out_gap out_data[*] out_seg_* cfg_rsp_*}
         from_top {out_ready rsp_gap_req egr_stall}
