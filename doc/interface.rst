@@ -248,7 +248,8 @@ held or not, and data packets whose bytes so far are all removed). With
 egr_ready high the response is then presented 32 cycles after the cut
 packet's last egress word, or in the cycle after it is complete if that is
 later. The 32 cycles count only while the tile's stream stands inside the cut
-packet, so kept bytes of a later packet that reach the tile end the count. If
+packet, and the count ends two cycles after the tile takes kept bytes of a
+later packet. A response released by then goes out ahead of those bytes. If
 the tile has closed a word for the response gap (see Response format) before
 the 32nd cycle, the response goes out in that gap's free cycle instead. A
 packet that no start has cut is never cut by a response, however long its

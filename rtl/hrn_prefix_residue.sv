@@ -390,7 +390,7 @@ module hrn_prefix_residue
       gap_request <= rsp_gap_req;
       gap_done <= gap_request & (gap_done | free_cycle);
       gap_pending <= gap_request & (gap_pending | (gap_mode & ~step_next.open));
-      drain_took <= gap_request & (drain_took | (drained & ~gap_pending));
+      drain_took <= rsp_gap_req & (drain_took | (drained & ~gap_pending));
     end
   end
 
