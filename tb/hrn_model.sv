@@ -36,7 +36,8 @@ package hrn_model_pkg;
     logic [7*SEGS-1:0] seg_delta;
   } hrn_word_t;
 
-  typedef enum int {ITEM_WORD, ITEM_GAP} hrn_item_kind_t;
+  // ITEM_UNTIL: no word before the given cycle, counted from the last marked item as cycle 1
+  typedef enum int {ITEM_WORD, ITEM_GAP, ITEM_UNTIL} hrn_item_kind_t;
 
   typedef struct {
     hrn_item_kind_t kind;
@@ -228,6 +229,18 @@ package hrn_model_pkg;
       mark_next = 0;
     endfunction
 
+    function void hold_until(int cycle);
+      hrn_item_t item;
+      flush();
+      item.kind = ITEM_UNTIL;
+      item.cycles = cycle;
+      item.invert = 0;
+      item.mark = mark_next;
+      item.word = '0;
+      items.push_back(item);
+      mark_next = 0;
+    endfunction
+
     function void skip(int n);
       if (pos + n >= BYTES)
         flush();
@@ -334,8 +347,15 @@ package hrn_model_pkg;
     // egress bytes that each accepted ingress word gives, by its edge
     int bytes_from[longint];
 
+    // Ingress words whose bytes can reach the output over more than one tile cycle: the extractor splits
+    // a word at a second configuration piece or at a configuration start while a response is due, and the
+    // tile takes more than slots data segments over several cycles.
+    bit several_passes[longint];
+    int slots;
+
     function new(int port);
       this.port = port;
+      slots = SEGS;
       reset();
     endfunction
 
@@ -348,6 +368,7 @@ package hrn_model_pkg;
       expected.delete();
       responses.delete();
       bytes_from.delete();
+      several_passes.delete();
       data_open = 0;
       config_open = 0;
       current = null;
@@ -465,7 +486,11 @@ package hrn_model_pkg;
     // one accepted ingress word, in stream order
     function void push_word(hrn_word_t w, longint at_edge);
       int n;
+      int data_segments;
+      int pieces;
       n = valid_run(w);
+      data_segments = 0;
+      pieces = 0;
       for (int k = 0; k < n; k++) begin
         int first;
         int last;
@@ -473,12 +498,18 @@ package hrn_model_pkg;
         last = seg_last(w, k);
         if (w.seg_sop[k]) begin
           cut();
-          if (seg_code(w, k) == CODE_CONFIG)
+          if (seg_code(w, k) == CODE_CONFIG) begin
+            if (responses.size() > 0)
+              several_passes[at_edge] = 1;
             config_open = 1;
-          else
+          end else
             start_data(seg_code(w, k), at_edge);
         end else if (!data_open && !config_open)
           continue;
+        if (config_open)
+          pieces++;
+        else
+          data_segments++;
         for (int j = first; j <= last; j++) begin
           if (config_open)
             config_bytes.push_back(word_byte(w, j));
@@ -495,6 +526,8 @@ package hrn_model_pkg;
             end_data();
         end
       end
+      if (pieces > 1 || data_segments > slots)
+        several_passes[at_edge] = 1;
     endfunction
 
     function bit idle();
@@ -567,6 +600,36 @@ package hrn_model_pkg;
     int data_words;
     int words_at_response[$];
 
+    // Consecutive data words that both carry bytes of one ingress word, with the first short (fewer than
+    // four segments and 64 bytes) or followed by an edge with egr_valid low, show a word closed early or a
+    // free cycle. Either is left only for a response gap, so the response must come in between. Ingress
+    // words in the model's several_passes are exempt.
+    bit check_closure;
+    bit close_armed;
+    bit close_short;
+    bit close_free;
+    bit close_due;
+    longint close_edge;
+    longint close_source;
+    int close_bytes;
+    int closure_checks;
+
+    // where each response left: the packet of the last data byte ahead of it, whether that byte ended it,
+    // the edges from the last data word to the response, and whether egr_ready was high in the edge after
+    // that word
+    int last_number;
+    bit last_ended;
+    bit ready_after_data;
+    int after_packet[$];
+    bit after_end[$];
+    longint after_distance[$];
+    bit after_ready[$];
+
+    // The edge at which the last data word was first presented. With cut_from_offer the 32 cycles behind
+    // a cut packet count from it, since the tile counts them while the egress staging holds that word.
+    longint data_offered;
+    bit cut_from_offer;
+
     function new(int port, hrn_port_model model);
       this.port = port;
       this.model = model;
@@ -586,6 +649,9 @@ package hrn_model_pkg;
       full_size = BYTES + 1;
       gap_words = 0;
       data_words = 0;
+      check_closure = 0;
+      closure_checks = 0;
+      cut_from_offer = 0;
       reset(0);
     endfunction
 
@@ -600,6 +666,11 @@ package hrn_model_pkg;
       ready_low_edge = at_edge;
       cut_late = 0;
       gap_follow = 0;
+      close_armed = 0;
+      last_number = -1;
+      last_ended = 0;
+      ready_after_data = 0;
+      data_offered = at_edge;
       model.reset();
     endfunction
 
@@ -620,7 +691,11 @@ package hrn_model_pkg;
       return deadline;
     endfunction
 
-    function void tick(longint at_edge, bit egress_ready);
+    function void tick(longint at_edge, bit egress_ready, bit egress_valid);
+      if (close_armed && at_edge == close_edge + 1 && !egress_valid)
+        close_free = 1;
+      if (at_edge == data_edge + 1)
+        ready_after_data = egress_ready;
       if (model.responses.size() > 0 && egress_ready)
         response_wait++;
       if (response_wait > response_bound) begin
@@ -681,9 +756,9 @@ package hrn_model_pkg;
       if (open_packet != null) begin
         if (!cut_open())
           fail($sformatf("%s response inside open data packet %0d", where(at_edge), open_packet.number));
-        else if (at_edge - data_edge < DRAIN_CYCLES)
+        else if (at_edge - (cut_from_offer ? data_offered : data_edge) < DRAIN_CYCLES)
           fail($sformatf("%s response %0d cycles after the last word of cut packet %0d", where(at_edge),
-                         at_edge - data_edge, open_packet.number));
+                         at_edge - (cut_from_offer ? data_offered : data_edge), open_packet.number));
         else begin
           if (answer_cycles > 0 && !cut_late && model.responses.size() > 0
               && at_edge > cut_deadline(model.responses[0]))
@@ -700,6 +775,11 @@ package hrn_model_pkg;
       end
       cut_late = 0;
       gap_follow = 0;
+      close_armed = 0;
+      after_packet.push_back(last_number);
+      after_end.push_back(last_ended);
+      after_distance.push_back(at_edge - data_edge);
+      after_ready.push_back(at_edge == data_edge + 1 || ready_after_data);
       words_at_response.push_back(data_words);
       responses_seen++;
       if (response_wait > response_wait_max)
@@ -763,8 +843,10 @@ package hrn_model_pkg;
       int used;
       bit long_only;
       longint source;
+      longint last_source;
       bit one_source;
       source = -1;
+      last_source = -1;
       one_source = 1;
       long_only = 1;
       check_rules(w, at_edge);
@@ -774,8 +856,10 @@ package hrn_model_pkg;
           check_response(w, at_edge);
           return;
         end
-      if (n > 0)
+      if (n > 0) begin
         data_edge = at_edge;
+        data_offered = presented;
+      end
       data_words++;
       if (full_traffic && gap_follow)
         fail($sformatf("%s data word after the word closed for a response gap", where(at_edge)));
@@ -829,8 +913,11 @@ package hrn_model_pkg;
             source = open_packet.edges[position];
           else if (open_packet.edges[position] != source)
             one_source = 0;
+          last_source = open_packet.edges[position];
           position++;
         end
+        last_number = open_packet.number;
+        last_ended = w.seg_eop[k];
         if (w.seg_eop[k]) begin
           if (!(open_packet.closed && open_packet.ended && position == open_packet.bytes.size()))
             fail($sformatf("%s packet %0d ends after %0d bytes, expected %0d%s", where(at_edge), open_packet.number,
@@ -854,6 +941,24 @@ package hrn_model_pkg;
           fail($sformatf("%s word of %0d bytes from the ingress word of edge %0d alone, though the word of edge %0d adds %0d",
                          where(at_edge), used, source, source + 1, model.bytes_from[source + 1]));
       end
+
+      // the word before this one and this one share an ingress word
+      if (check_closure && close_armed && source >= 0 && source == close_source && !model.several_passes.exists(source)) begin
+        closure_checks++;
+        if (close_short)
+          fail($sformatf("%s data follows the word of edge %0d (%0d bytes), closed inside the ingress word of edge %0d, without the response%s",
+                         where(at_edge), close_edge, close_bytes, source, close_due ? "" : " (none due)"));
+        else if (close_free)
+          fail($sformatf("%s data follows a free cycle behind the word of edge %0d, inside the ingress word of edge %0d, without the response%s",
+                         where(at_edge), close_edge, source, close_due ? "" : " (none due)"));
+      end
+      close_armed = n > 0 && last_source >= 0;
+      close_short = n < SEGS && used < BYTES;
+      close_free = 0;
+      close_due = model.responses.size() > 0;
+      close_edge = at_edge;
+      close_source = last_source;
+      close_bytes = used;
     endfunction
 
     // nothing left to come: every expected packet and response has left

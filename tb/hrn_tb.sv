@@ -3,6 +3,7 @@ module hrn_tb;
   import hrn_model_pkg::*;
 
   localparam int P = PORTS;
+  localparam int TILE_SLOTS = hrn_pkg::SLOTS;
   localparam int EDGE_LIMIT = 30000;
   localparam int BLOCK_LIMIT = 4000;
 
@@ -106,14 +107,17 @@ module hrn_tb;
   bit burst_state[P];
 
   // a repeating egr_ready pattern, bit 0 first, and planned egress stalls, each of which starts its offset
-  // in edges after the next marked ingress item reaches the head of the stream
+  // in edges after the next marked ingress item reaches the head of the stream; a joined stall starts from
+  // the same item as the stall before it
   int pattern_bits[P];
   int pattern_length[P];
   int pattern_index[P];
   int stall_offsets[P][$];
   int stall_lengths[P][$];
-  int stall_length[P];
-  longint stall_from[P];
+  bit stall_joined[P][$];
+  longint mark_edge[P];
+  int stall_length[P][$];
+  longint stall_from[P][$];
 
   // throughput window and readiness watch
   longint window_start = 0;
@@ -209,6 +213,20 @@ module hrn_tb;
     first_accept[p] = 0;
   endfunction
 
+  // planned stalls may overlap; those that have ended are dropped
+  function automatic bit stalled(int p, longint e);
+    bit low;
+    low = 0;
+    for (int i = stall_from[p].size() - 1; i >= 0; i--) begin
+      if (e >= stall_from[p][i] + stall_length[p][i]) begin
+        stall_from[p].delete(i);
+        stall_length[p].delete(i);
+      end else if (e >= stall_from[p][i])
+        low = 1;
+    end
+    return low;
+  endfunction
+
   function automatic int segment_bytes(hrn_word_t w);
     int n;
     int total;
@@ -259,12 +277,18 @@ module hrn_tb;
       end
       driven[p] = w;
       drive_ingress(p, w, valid);
-      if (stream[p].items.size() > 0 && stream[p].items[0].mark && stall_offsets[p].size() > 0) begin
-        stall_from[p] = e + stall_offsets[p].pop_front();
-        stall_length[p] = stall_lengths[p].pop_front();
+      if (stream[p].items.size() > 0 && stream[p].items[0].mark) begin
+        mark_edge[p] = e;
+        while (stall_offsets[p].size() > 0) begin
+          stall_from[p].push_back(e + stall_offsets[p].pop_front());
+          stall_length[p].push_back(stall_lengths[p].pop_front());
+          void'(stall_joined[p].pop_front());
+          if (stall_joined[p].size() == 0 || !stall_joined[p][0])
+            break;
+        end
         stream[p].items[0].mark = 0;
       end
-      egr_ready[p] = next_egress_ready(p) && !(e >= stall_from[p] && e < stall_from[p] + stall_length[p]);
+      egr_ready[p] = next_egress_ready(p) && !stalled(p, e);
     end
 
     #(period_ns * 0.25 * 1ns);
@@ -287,7 +311,9 @@ module hrn_tb;
         stream[p].items[0].cycles--;
         if (stream[p].items[0].cycles <= 0)
           void'(stream[p].items.pop_front());
-      end
+      end else if (stream[p].items.size() > 0 && stream[p].items[0].kind == ITEM_UNTIL
+                   && e + 2 >= mark_edge[p] + stream[p].items[0].cycles)
+        void'(stream[p].items.pop_front());
 
       if (!started)
         continue;
@@ -358,7 +384,7 @@ module hrn_tb;
         if (!ing_ready[p])
           window_blocked[p]++;
       end
-      monitor[p].tick(e, egr_ready[p]);
+      monitor[p].tick(e, egr_ready[p], egr_valid[p]);
     end
   end
 
@@ -386,9 +412,10 @@ module hrn_tb;
     pattern_index[p] = phase % length;
   endfunction
 
-  function automatic void arm_stall(int p, int offset, int length);
+  function automatic void arm_stall(int p, int offset, int length, bit joined = 0);
     stall_offsets[p].push_back(offset);
     stall_lengths[p].push_back(length);
+    stall_joined[p].push_back(joined);
   endfunction
 
   function automatic void all_egress(egress_mode_t mode);
@@ -690,6 +717,7 @@ module hrn_tb;
     wait_ingress();
     all_egress(EGR_ON);
     wait_drained();
+    gap_cut_random(24);
   endtask
 
   task automatic test_backpressure();
@@ -1164,6 +1192,7 @@ module hrn_tb;
     end
     wait_drained();
     stall_tests();
+    gap_cut_directed();
   endtask
 
   // packing: short packets that fill, jump and overflow the two-word window
@@ -1786,6 +1815,9 @@ module hrn_tb;
       stream[p].open_word();
       stall_offsets[p].delete();
       stall_lengths[p].delete();
+      stall_joined[p].delete();
+      stall_from[p].delete();
+      stall_length[p].delete();
     end
     start_reset(2);
     wait_released();
@@ -2145,6 +2177,248 @@ module hrn_tb;
     end
   endtask
 
+  // response gap behind a cut packet
+  // The egress is held from the fourth cycle of C1's word until after the gap request, so the tile's
+  // 32 cycles behind the cut only start in the short high phase. E's end is placed around their end,
+  // where the gap closure and the release behind the cut meet.
+  int gap_d[P];
+  int gap_e[P];
+  int gap_responses[P];
+  int gap_arrive[P];
+  int gap_shape[P];
+  longint gap_start[P];
+  int gap_cases = 0;
+  int gap_behind = 0;
+  int gap_after = 0;
+
+  // egress low in cycles 4 to low_to and low_to + high + 1 to low2_to
+  function automatic void gap_stalls(int p, int low_to, int high, int low2_to);
+    stream[p].mark_next = 1;
+    arm_stall(p, 3, low_to - 3);
+    if (low2_to > low_to + high)
+      arm_stall(p, low_to + high, low2_to - low_to - high, 1);
+  endfunction
+
+  // case bookkeeping
+  function automatic void gap_open(int p, int arrive, int shape);
+    stream[p].flush();
+    gap_responses[p] = monitor[p].after_packet.size();
+    gap_arrive[p] = arrive;
+    gap_shape[p] = shape;
+    monitor[p].cut_from_offer = 1;
+  endfunction
+
+  // pause up to E's end, with C1's word as cycle 1, whatever the port held before
+  function automatic void gap_pause(int p, int arrive);
+    stream[p].hold_until(arrive);
+  endfunction
+
+  // directed case, E's start at slot 0 to 3 of word 2 (shape 0 to 3) or alone in word 3 (shape 4)
+  function automatic void gap_directed_case(int p, int shape, int arrive, int tag);
+    byte unsigned bytes[$];
+    byte unsigned piece[$];
+    int kept_ahead;
+    gap_open(p, arrive, shape);
+    stream[p].set_segs(SEGS, SEGS);
+    gap_stalls(p, 330, 1, 430);
+    kept_ahead = 0;
+    add_request(p, 0, tag);
+    case (shape)
+      0: begin
+        add_packet_open(p, 48);
+        stream[p].flush();
+      end
+      1: begin
+        add_packet_open(p, 100);
+      end
+      2: begin
+        add_packet(p, 48, 0);
+        add_packet(p, 10, 0);
+        add_packet_open(p, 42);
+        kept_ahead = 2;
+      end
+      3: begin
+        add_packet(p, 48, 0);
+        add_packet(p, 10, 0);
+        add_packet(p, 10, 0);
+        add_packet_open(p, 32);
+        kept_ahead = 3;
+      end
+      default: begin
+        add_packet_open(p, 112);
+        stream[p].flush();
+      end
+    endcase
+    gap_d[p] = model[p].packets_kept + kept_ahead;
+    gap_e[p] = gap_d[p] + 1;
+    random_bytes(rng[p], 62, bytes);
+    piece = bytes[0:11];
+    stream[p].packet(piece, -DELTA_LIMIT, 1, 0);
+    gap_pause(p, arrive);
+    piece = bytes[12:61];
+    stream[p].packet(piece, 0, 0, 1);
+    add_packet(p, 14, 0);
+    add_packet(p, BYTES, 0);
+    stream[p].flush();
+  endfunction
+
+  // data packet left open for a cut
+  function automatic void add_packet_open(int p, int length);
+    byte unsigned bytes[$];
+    random_bytes(rng[p], length, bytes);
+    stream[p].packet(bytes, 0, 1, 0, 0);
+  endfunction
+
+  // response position after the case has drained
+  function automatic void gap_verdict_cut(int p, string label);
+    int i;
+    string what;
+    gap_start[p] = mark_edge[p];
+    what = $sformatf("%s%s, C1's word at edge %0d, E's end in cycle %0d", label,
+                     gap_shape[p] >= 0 ? $sformatf(", shape %0d", gap_shape[p]) : "", gap_start[p], gap_arrive[p]);
+    i = gap_responses[p];
+    monitor[p].cut_from_offer = 0;
+    gap_cases++;
+    if (monitor[p].after_packet.size() <= i) begin
+      fail($sformatf("port %0d: %s: no response to C1", p, what));
+      return;
+    end
+    if (monitor[p].after_packet[i] == gap_d[p] && !monitor[p].after_end[i])
+      gap_behind++;
+    else if (monitor[p].after_packet[i] == gap_e[p] && monitor[p].after_end[i]) begin
+      gap_after++;
+      if (monitor[p].after_ready[i] && monitor[p].after_distance[i] != 1)
+        fail($sformatf("port %0d: %s: the response left %0d edges after E's closed word, not in the free cycle after it",
+                       p, what, monitor[p].after_distance[i]));
+    end else
+      fail($sformatf("port %0d: %s: the response to C1 left after %s of packet %0d, not behind cut packet %0d ahead of E nor directly after E's end (packet %0d)",
+                     p, what, monitor[p].after_end[i] ? "the end" : "a byte", monitor[p].after_packet[i], gap_d[p], gap_e[p]));
+  endfunction
+
+  // E's end in cycles 351 to 366 on every port, every shape at every cycle
+  task automatic gap_cut_directed();
+    $display("edge %0d: response gap behind a cut packet", edges);
+    gap_cases = 0;
+    gap_behind = 0;
+    gap_after = 0;
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < P; p++) begin
+        int arrive;
+        arrive = 351 + (round + p) % 16;
+        gap_directed_case(p, (p + arrive) % 5, arrive, 230 + round);
+      end
+      settle(900, $sformatf("response gap behind a cut packet, round %0d", round));
+      for (int p = 0; p < P; p++)
+        gap_verdict_cut(p, $sformatf("gap behind a cut packet, round %0d", round));
+    end
+    $display("response gap behind a cut packet: %0d cases, %0d responses behind the cut, %0d after E's word",
+             gap_cases, gap_behind, gap_after);
+  endtask
+
+  // short packet, kept or removed whole, returns 1 if kept
+  function automatic bit short_packet(int p, bit removed);
+    int length;
+    length = rng[p].range(1, removed ? DELTA_LIMIT : 40);
+    if (removed)
+      add_packet(p, length, -rng[p].range(length, DELTA_LIMIT));
+    else
+      add_packet(p, length, -rng[p].range(0, length - 1));
+    return !removed;
+  endfunction
+
+  // random case around the same window
+  function automatic void gap_random_case(int p, int tag);
+    hrn_random r;
+    byte unsigned bytes[$];
+    byte unsigned piece[$];
+    int low_to;
+    int high;
+    int low2_to;
+    int arrive;
+    int kept_ahead;
+    int length;
+    int code;
+    int head;
+    int tail;
+    r = rng[p];
+    low_to = r.range(290, 392);
+    high = r.range(1, 3);
+    low2_to = r.chance(80) ? low_to + high + r.range(20, 120) : 0;
+    arrive = low_to + 1 + r.range(14, 40);
+    gap_open(p, arrive, -1);
+    stream[p].set_segs(SEGS, SEGS);
+    gap_stalls(p, low_to, high, low2_to);
+    kept_ahead = 0;
+    repeat (r.range(0, 2))
+      kept_ahead += short_packet(p, r.chance(30));
+    add_request(p, r.chance(90) ? 0 : r.range(2, 255), tag);
+    repeat (r.range(0, 1))
+      kept_ahead += short_packet(p, r.chance(30));
+
+    // cut packet
+    length = r.range(1, 150);
+    code = r.range(length > 20 ? -20 : 1 - length, 16);
+    random_bytes(r, length, bytes);
+    stream[p].packet(bytes, code, 1, 0, 0);
+    if (r.chance(30))
+      stream[p].flush();
+    gap_d[p] = model[p].packets_kept + kept_ahead;
+    gap_e[p] = gap_d[p] + 1;
+    repeat (r.range(0, 2))
+      void'(short_packet(p, 1));
+
+    // cutting packet, its end after the pause
+    code = -r.range(20, DELTA_LIMIT);
+    head = r.chance(12) ? r.range(-code + 1, -code + 10) : r.range(1, -code);
+    tail = (head < -code ? -code - head : 0) + r.range(1, 40);
+    random_bytes(r, head + tail, bytes);
+    piece = bytes[0:head - 1];
+    stream[p].packet(piece, code, 1, 0);
+    gap_pause(p, arrive);
+    piece = bytes[head:head + tail - 1];
+    stream[p].packet(piece, 0, 0, 1);
+
+    // traffic behind
+    repeat (r.range(0, 3))
+      void'(short_packet(p, r.chance(20)));
+    repeat (r.range(1, 4)) begin
+      if (r.chance(25))
+        stream[p].gap(r.range(1, 40));
+      length = random_length(r);
+      add_packet(p, length, random_code(r));
+    end
+    if (r.chance(25))
+      add_request(p, 0, tag + 1);
+    stream[p].flush();
+  endfunction
+
+  task automatic gap_cut_random(int rounds);
+    $display("edge %0d: random cases of the response gap behind a cut packet", edges);
+    for (int p = 0; p < P; p++) begin
+      // reset settings, so that the kept packets are known
+      add_request(p, 1, 239, 1, -DELTA_LIMIT, DELTA_LIMIT);
+      case (seed % 3)
+        1: set_egress(p, EGR_ON);
+        2: set_egress(p, EGR_RANDOM, 84 + 2 * p);
+        default: set_egress(p, EGR_BURST, 100, 10, 60, 1, 1 + p % 3);
+      endcase
+    end
+    settle(800, "settings before the random gap cases");
+    gap_cases = 0;
+    gap_behind = 0;
+    gap_after = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < P; p++)
+        gap_random_case(p, 2 * round);
+      settle(1000, $sformatf("random gap case, round %0d", round));
+      for (int p = 0; p < P; p++)
+        gap_verdict_cut(p, $sformatf("random gap case, round %0d", round));
+    end
+    all_egress(EGR_ON);
+    $display("random cases of the response gap behind a cut packet: %0d cases, %0d responses behind the cut, %0d after E's word",
+             gap_cases, gap_behind, gap_after);
+  endtask
+
   // verdict
   function automatic void finish_run();
     int latency;
@@ -2166,6 +2440,10 @@ module hrn_tb;
       if (monitor[p].gap_words > 0)
         $display("port %0d: %0d words closed for a response gap in full traffic", p, monitor[p].gap_words);
     end
+    for (int p = 0; p < P; p++)
+      if (monitor[p].closure_checks > 0)
+        $display("port %0d: %0d data words checked against a closure in their ingress word", p, monitor[p].closure_checks);
+    $display("run ended at edge %0d", edges);
     $display("FIGURE latency_cycles %0d", latency);
     if (total_counted == 0)
       fail("no packet counted for latency");
@@ -2206,6 +2484,7 @@ module hrn_tb;
       presented[p] = 0;
       egress_waiting[p] = 0;
       first_accept[p] = 0;
+      mark_edge[p] = 0;
       blocked_streak[p] = 0;
       window_bytes[p] = 0;
       window_empty[p] = 0;
@@ -2213,8 +2492,8 @@ module hrn_tb;
       ready_low[p] = 0;
       expect_counted[p] = 0;
       responses_total[p] = 0;
-      stall_length[p] = 0;
-      stall_from[p] = 0;
+      model[p].slots = TILE_SLOTS;
+      monitor[p].check_closure = 1;
       set_egress(p, EGR_ON);
     end
 
