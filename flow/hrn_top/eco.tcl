@@ -80,10 +80,11 @@ foreach {scene clock lead} $leads {
 }
 source $::env(HOLD_REPAIR_HOOK)
 
-# Hold delay on the slowest paths at SS that their ends no longer need: the tail of a path may carry
-# a hold buffer for a branch that later repair padded on its own. A hold buffer on such a path goes
-# if the worst hold path through it, in every fast and typical scene (the flat lead still applied),
-# keeps the hold margin and 1 ps more once the buffer's own delay is taken off.
+# Hold delay that the ends no longer need. The route stage pads hold before the align stage moves the
+# tiles' clocks, and the tail of a path may carry a hold buffer for a branch that later repair padded
+# on its own. A hold buffer goes if the worst hold path through it, in every fast and typical scene
+# (the flat lead still applied), keeps the hold margin and 1 ps more once the buffer's own delay is
+# taken off. Those on the slowest paths at SS are judged first, for the setup margin.
 proc hold_buffers_on_slow_paths {scene below} {
     set found {}
     foreach path [find_timing_paths -path_delay max -slack_max $below -group_path_count 200 -endpoint_path_count 1] {
@@ -116,7 +117,8 @@ proc hold_room_without {name scenes} {
 set recover_below 15
 set_mode func_slow
 set removed 0
-foreach name [hold_buffers_on_slow_paths func_slow $recover_below] {
+set slow_paths [hold_buffers_on_slow_paths func_slow $recover_below]
+foreach name $slow_paths {
     set room [hold_room_without $name {func_fast shift_fast func_typical shift_typical}]
     puts [format "hold buffer %s on a path under %.0f ps at SS: %.1f ps of hold left without it" $name $recover_below $room]
     if {$room >= $hold_margin + 1.0} {
@@ -126,6 +128,23 @@ foreach name [hold_buffers_on_slow_paths func_slow $recover_below] {
 }
 set_mode func_slow
 puts "hold buffers removed from slow paths: $removed"
+
+set judged [dict create]
+foreach name $slow_paths { dict set judged $name 1 }
+set removed 0
+foreach cell [get_cells -quiet hold*] {
+    set name [get_full_name $cell]
+    if {[dict exists $judged $name]} continue
+    if {[hold_room_without $name {func_fast shift_fast func_typical shift_typical}] >= $hold_margin + 1.0} {
+        remove_buffers $cell
+        incr removed
+    }
+}
+puts "hold buffers removed elsewhere: $removed"
+
+# a removal also changes the load of the buffer's driver, so the ends that now miss are padded again
+source $::env(HOLD_REPAIR_HOOK)
+set_mode func_slow
 
 foreach {scene clock lead} $leads {
     set_mode $scene
