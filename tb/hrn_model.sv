@@ -630,6 +630,19 @@ package hrn_model_pkg;
     longint data_offered;
     bit cut_from_offer;
 
+    // Once the response has left, the packets that follow must fill every word and every cycle while no
+    // other response is due (follow check, armed by the run). A short word or a free cycle with egr_ready
+    // high is only a fault once more data comes behind it, so both are judged at the next data word.
+    bit follow_check;
+    bit follow_on;
+    longint follow_edge;
+    bit follow_short;
+    int follow_bytes;
+    longint follow_free;
+
+    // edges from the ingress word of the next waiting packet to each response, -1 with none waiting
+    longint after_taken[$];
+
     function new(int port, hrn_port_model model);
       this.port = port;
       this.model = model;
@@ -652,6 +665,7 @@ package hrn_model_pkg;
       check_closure = 0;
       closure_checks = 0;
       cut_from_offer = 0;
+      follow_check = 0;
       reset(0);
     endfunction
 
@@ -671,6 +685,7 @@ package hrn_model_pkg;
       last_ended = 0;
       ready_after_data = 0;
       data_offered = at_edge;
+      follow_on = 0;
       model.reset();
     endfunction
 
@@ -696,6 +711,9 @@ package hrn_model_pkg;
         close_free = 1;
       if (at_edge == data_edge + 1)
         ready_after_data = egress_ready;
+      if (follow_on && follow_edge >= 0 && at_edge > follow_edge && egress_ready && !egress_valid
+          && follow_free < 0 && model.responses.size() == 0)
+        follow_free = at_edge;
       if (model.responses.size() > 0 && egress_ready)
         response_wait++;
       if (response_wait > response_bound) begin
@@ -776,6 +794,11 @@ package hrn_model_pkg;
       cut_late = 0;
       gap_follow = 0;
       close_armed = 0;
+      if (follow_check) begin
+        follow_on = 1;
+        follow_edge = -1;
+      end
+      after_taken.push_back(model.expected.size() > 0 ? at_edge - model.expected[0].first_kept_edge : -1);
       after_packet.push_back(last_number);
       after_end.push_back(last_ended);
       after_distance.push_back(at_edge - data_edge);
@@ -952,6 +975,23 @@ package hrn_model_pkg;
           fail($sformatf("%s data follows a free cycle behind the word of edge %0d, inside the ingress word of edge %0d, without the response%s",
                          where(at_edge), close_edge, source, close_due ? "" : " (none due)"));
       end
+      // A word closed or a cycle left free after the response, with more data behind it. The traffic's
+      // last word is exempt, since it is a residue that waited a cycle for bytes that never came.
+      if (follow_on) begin
+        if (follow_edge >= 0 && (open_packet != null || model.expected.size() > 0)) begin
+          if (follow_short)
+            fail($sformatf("%s data follows the word of edge %0d (%0d bytes), closed after the response had left",
+                           where(at_edge), follow_edge, follow_bytes));
+          else if (follow_free >= 0)
+            fail($sformatf("%s data follows a free cycle at edge %0d with egr_ready high, after the response had left",
+                           where(at_edge), follow_free));
+        end
+        follow_edge = at_edge;
+        follow_short = n < SEGS && used < BYTES && model.responses.size() == 0;
+        follow_bytes = used;
+        follow_free = -1;
+      end
+
       close_armed = n > 0 && last_source >= 0;
       close_short = n < SEGS && used < BYTES;
       close_free = 0;

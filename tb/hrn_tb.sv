@@ -1193,6 +1193,8 @@ module hrn_tb;
     wait_drained();
     stall_tests();
     gap_cut_directed();
+    gap_coincidence();
+    gap_cut_stalled();
   endtask
 
   // packing: short packets that fill, jump and overflow the two-word window
@@ -2417,6 +2419,125 @@ module hrn_tb;
     all_egress(EGR_ON);
     $display("random cases of the response gap behind a cut packet: %0d cases, %0d responses behind the cut, %0d after E's word",
              gap_cases, gap_behind, gap_after);
+  endtask
+
+  // Response released behind a cut packet in the cycle in which the responder asks for the gap and E's
+  // kept bytes reach the tile. Word 1 holds C1 and D's first 48 bytes, then come d_words full words of D
+  // and a word with D's last 20 bytes and R, which is removed whole and cuts D. After the ingress pause E
+  // comes alone in a word, and ten 100-byte packets follow it back to back.
+  function automatic void coincide_case(int p, int d_words, int pause, int e_length, int tag);
+    byte unsigned bytes[$];
+    gap_open(p, 0, -1);
+    stream[p].set_segs(SEGS, SEGS);
+    stream[p].mark_next = 1;
+    add_request(p, 0, tag);
+    gap_d[p] = model[p].packets_kept;
+    gap_e[p] = gap_d[p] + 1;
+    random_bytes(rng[p], 48 + BYTES * d_words + 20, bytes);
+    stream[p].packet(bytes, 0, 1, 0, 0);
+    add_packet(p, 20, -DELTA_LIMIT);
+    stream[p].gap(pause);
+    add_packet(p, e_length, 0);
+    stream[p].flush();
+    repeat (10)
+      add_packet(p, 100, 0);
+    stream[p].flush();
+    monitor[p].follow_check = 1;
+  endfunction
+
+  // The response must leave behind the cut or in the free cycle after a closed word that ends a packet.
+  // Where it left behind the cut, the edges from E's ingress word to the response are tallied.
+  int coincide_taken[longint];
+
+  function automatic void coincide_verdict(int p, string label);
+    int i;
+    i = gap_responses[p];
+    monitor[p].cut_from_offer = 0;
+    monitor[p].follow_check = 0;
+    monitor[p].follow_on = 0;
+    gap_cases++;
+    if (monitor[p].after_packet.size() != i + 1) begin
+      fail($sformatf("port %0d: %s: %0d responses to C1", p, label, monitor[p].after_packet.size() - i));
+      return;
+    end
+    if (monitor[p].after_packet[i] == gap_d[p] && !monitor[p].after_end[i]) begin
+      gap_behind++;
+      if (coincide_taken.exists(monitor[p].after_taken[i]))
+        coincide_taken[monitor[p].after_taken[i]]++;
+      else
+        coincide_taken[monitor[p].after_taken[i]] = 1;
+      return;
+    end
+    if (!monitor[p].after_end[i])
+      fail($sformatf("port %0d: %s: the response to C1 left inside packet %0d", p, label, monitor[p].after_packet[i]));
+    else if (monitor[p].after_ready[i] && monitor[p].after_distance[i] != 1)
+      fail($sformatf("port %0d: %s: the response left %0d edges after the closed word of packet %0d, not in the free cycle after it",
+                     p, label, monitor[p].after_distance[i], monitor[p].after_packet[i]));
+    else
+      gap_after++;
+  endfunction
+
+  // Port p runs D over 225 + p full words, and round r pauses 33 + r mod 8 cycles before E, which is
+  // 30 bytes in the first eight rounds and 64 in the rest. The grid spans the cycle in which the drain
+  // count, E's arrival and the gap request meet.
+  task automatic gap_coincidence();
+    string tally;
+    $display("edge %0d: gap request at the end of the drain behind a cut packet", edges);
+    gap_cases = 0;
+    gap_behind = 0;
+    gap_after = 0;
+    coincide_taken.delete();
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < P; p++)
+        coincide_case(p, 225 + p, 33 + round % 8, round < 8 ? 30 : BYTES, 100 + round);
+      settle(900, $sformatf("gap request at the end of the drain, round %0d", round));
+      for (int p = 0; p < P; p++)
+        coincide_verdict(p, $sformatf("gap request at the end of the drain, round %0d, D of %0d words, pause %0d",
+                                      round, 225 + p, 33 + round % 8));
+    end
+    tally = "";
+    foreach (coincide_taken[distance])
+      tally = {tally, tally == "" ? "" : ",", $sformatf(" %0d at %0d", coincide_taken[distance], distance)};
+    $display("gap request at the end of the drain: %0d cases, %0d responses behind the cut, %0d after a closed word",
+             gap_cases, gap_behind, gap_after);
+    $display("responses behind the cut by edges after E's ingress word:%s", tally);
+  endtask
+
+  // Behind a cut packet, with a response due. On even ports R, removed whole, cuts D, and egr_ready
+  // falls for 40 cycles 6 to 13 edges after R's word, so that D's last words wait in the egress staging;
+  // nothing follows for 150 cycles. The tile counts its 32 cycles while the staging holds D's last word,
+  // so they count from its presentation here. On odd ports D runs 300 words, so that the responder asks
+  // for the gap while D is still open, and a read C2 cuts it with no input behind C2.
+  task automatic gap_cut_stalled();
+    byte unsigned bytes[$];
+    $display("edge %0d: egress stall and gap request behind a cut packet", edges);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < P; p++) begin
+        monitor[p].cut_from_offer = 1;
+        stream[p].flush();
+        stream[p].set_segs(SEGS, SEGS);
+        add_request(p, 0, 120 + round);
+        if (p % 2 == 0) begin
+          random_bytes(rng[p], 48 + BYTES * 40 + 20, bytes);
+          stream[p].packet(bytes, 0, 1, 0, 0);
+          stream[p].mark_next = 1;
+          add_packet(p, 20, -DELTA_LIMIT);
+          arm_stall(p, 6 + p / 2 + 4 * round, 40);
+          stream[p].gap(150);
+          add_packet(p, 30, 0);
+          repeat (3)
+            add_packet(p, 100, 0);
+        end else begin
+          random_bytes(rng[p], 48 + BYTES * 300 + 20, bytes);
+          stream[p].packet(bytes, 0, 1, 0, 0);
+          add_request(p, 0, 122 + round);
+        end
+        stream[p].flush();
+      end
+      settle(1200, $sformatf("egress stall and gap request behind a cut packet, round %0d", round));
+    end
+    for (int p = 0; p < P; p++)
+      monitor[p].cut_from_offer = 0;
   endtask
 
   // verdict
