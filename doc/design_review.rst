@@ -193,8 +193,8 @@ start has cut found these cases.
        hangs until reset.
      - breaks function
      - Behind any cut packet the response leaves after 32 idle cycles. The
-       tile reports that its output stands inside a packet that a start has
-       cut.
+       tile keeps, in stream order, whether its stream stands inside a
+       packet that a start has cut, and counts the idle cycles itself.
      - Bench run test=config, held configuration packets behind cut packets
        (the second request in the same and in the next word, data behind
        it), with the cut in every slot and across a word boundary; test=reset
@@ -226,3 +226,41 @@ start has cut found these cases.
      - Scan insertion and stitching run on the new netlist in the new run,
        so no dropped register stays in a chain.
      - Chain files and scan shift simulation of the layout of r23.
+
+Response gap at the end of the drain
+------------------------------------
+
+A review of the change that moved the drain count behind a cut packet into
+the tile found these cases. Each was run in a testbench of its own on port 0
+of hrn_top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - D is cut by a packet removed whole, and after 32 idle cycles E (30
+       bytes) arrives with F behind it. The responder raises rsp_gap_req in
+       the cycle in which the count reaches 32 and E reaches the decoder.
+       The response leaves behind the cut in that cycle, but the fill stage
+       sees the request a cycle later, with the count already reset, and
+       closes E's word for a response that has left (with a 64-byte E it
+       leaves a free cycle instead).
+     - breaks function
+     - The record that the response left in a drained cycle is set from the
+       responder's request, not from the fill stage's registered copy.
+     - Bench run test=directed, drain-end rounds (the meeting at D of 228
+       words and a pause of 36 cycles); they fail on the RTL before the
+       fix.
+   * - G2
+     - The Ordering text said that kept bytes which reach the tile end the
+       count, but the count can still reach 32 in the second cycle after
+       the tile takes them.
+     - wrong document
+     - Ordering states the two cycles. The design is unchanged.
+     - Text only; the bench measures the 32 to 34 cycles at the egress.
