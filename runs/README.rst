@@ -340,6 +340,26 @@ area without fill. A dash means the run did not measure it.
      - -
      - 0
      - 15,927 (own)
+   * - r24
+     - e81b236
+     - tile
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (PASS)
+     - +5.6 (sign-off +4.1)
+     - 0
+     - +3.7 (sign-off +3.6)
+     - -
+     - 0
+     - 7,250
+   * - r24
+     - e81b236
+     - top
+     - same run: whole sign-off with its timing audit (PASS), own checks (flat hold missed)
+     - +2.3 (sign-off +2.8)
+     - 0
+     - +1.0 (sign-off +0.9)
+     - -
+     - 0
+     - 15,794 (own)
 
 Records
 -------
@@ -367,3 +387,4 @@ Records
 - r21-tile-clock-alignment.rst: the tiles' clocks aligned to the top's registers (flat timing met), hold buffers off the slowest paths at SS, and the top's whole sign-off with its timing audit.
 - r22-whole-signoff.rst: one make signoff of both levels from a clean checkout, SIGNOFF PASS at both and every own check passing.
 - r23-functional-repairs.rst: repairs of the configuration path and the stall counter, their bench tests, the layout trials, stand-alone hand-off constraints, and the release run of both levels.
+- r24-response-gap.rst: the response gap at the end of the drain behind a cut packet, its tests, the top's hold buffers, and a clean-checkout run of both levels (flat hold missed).

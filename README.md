@@ -11,19 +11,20 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 
 ![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), under the M8 and M9 meshes](doc/images/hrn_top_routed.png)
 
-The RTL of this release is commit 8d61e5a (the repairs of the configuration
-path and the stall counter; the earlier freeze was f0a9128). Both levels are
-routed and streamed at full size. **Release 1.4** is commit 8d61e5a: one
-`make signoff` from a clean checkout of it (run r23, build/ empty) built
-both levels, gave **SIGNOFF PASS** at hrn_tile (27 passed) and at hrn_top
-(29 passed, its timing audit included), and every one of the project's
-own checks passed, the stand-alone hand-off constraints among them; it took
-2 h 22 min. Commits after 8d61e5a change only recorded figures, pictures and
-documents, except 42e5ba3 (one more stall test in the bench) and cd5982c
-(the hand-off constraint sessions' port group for the tile's new egr_stall
-input, which the run's checkout took before its own checks; the first
-attempt of that own check, outside the run, stopped on the port). See
-Release and Status.
+The last release, **Release 1.4**, is commit 8d61e5a: one `make signoff`
+from a clean checkout of it (run r23, build/ empty) built both levels, gave
+**SIGNOFF PASS** at hrn_tile (27 passed) and at hrn_top (29 passed, its
+timing audit included), and every one of the project's own checks passed.
+The targets table below describes that release.
+
+Main is ahead of it. Its RTL (e81b236) repairs the response gap at the end
+of the drain behind a cut packet, which release 1.4 breaks (see Status).
+One `make signoff` from a clean checkout of e81b236 (run r24,
+runs/r24-response-gap.rst) gave SIGNOFF PASS at both levels (tile 27, top
+29), but the project's flat timing own check misses hold at FF by 1.09 ps
+(func) and 1.80 ps (shift), so e81b236 is not a release and the flat timing
+row is open in signoff/pending. Commits after e81b236 change only
+documents, records and the pending list.
 
 ## Targets and results
 
@@ -107,7 +108,22 @@ equivalence of both final netlists with the RTL, flat timing and clock
 arrival spread, the cell mix checks, the scaled IR check, the IR maps and
 the drop-path tables, and the release runs from a clean checkout.
 
-Closed in this round (r23):
+In the round of r24 (not released):
+
+- The tile keeps the 32-cycle drain count behind a cut packet itself (new
+  input in_cut from the extractor, out_cut removed), and the fill stage
+  decides a gap closure on that count, so a word closed for the response
+  gap is always followed by the response and no word is closed after the
+  response has left behind a cut. The bench's tests of this (directed,
+  random, and the random runs on three-slot tiles by `make
+  check-bench-slots3`) fail on release 1.4 and pass on main.
+- The tile's constraints time in_cut with the other ingress ports; the top's
+  ECO removes hold buffers that the aligned clocks no longer need (hold
+  cells 5.98% of the top's own area, r24).
+- Open: flat hold at FF on the layouts of r24 (-1.09 ps func, -1.80 ps
+  shift), listed in signoff/pending.
+
+Closed in the round of release 1.4 (r23):
 
 - A held configuration packet no longer hangs a port behind a packet that a
   wholly removed packet cut: the tile reports that its output stands inside
@@ -131,7 +147,7 @@ Closed in this round (r23):
   notes, and rows 4 and 15 of the review table with the review of the
   repair (E1 to E4).
 
-Open: nothing in signoff/pending.
+Open: flat_timing in signoff/pending (r24).
 
 Noticed and left: in shift mode, with scan_en high, the timer holds the
 clock gates' unconditional rising clock arc off, so the rising edge of
