@@ -78,13 +78,25 @@ foreach {scene clock lead} $leads {
     set_mode $scene
     set_input_delay {*}[at_mean_arrival $clock] -min -$lead $inputs
 }
+
+# The tiles' outputs, likewise: flat timing at FF read the ends that the tiles' outputs drive 0.7 to
+# 4.4 ps (median 2.5) worse than the tiles' timing views gave (3,714 ends of r24), so for the repair
+# alone the views' arcs take an early derate of 0.92 in place of 0.95, 5.3 ps on a 167 ps arc at FF
+set tiles [get_cells -filter "ref_name == hrn_tile" *]
+if {[llength $tiles] != 8} { error "expected 8 instances of hrn_tile, found [llength $tiles]" }
+set tile_early_derate 0.92
+foreach scene {func_fast shift_fast} {
+    set_mode $scene
+    set_timing_derate -early -cell_delay $tile_early_derate $tiles
+}
 source $::env(HOLD_REPAIR_HOOK)
 
 # Hold delay that the ends no longer need. The route stage pads hold before the align stage moves the
 # tiles' clocks, and the tail of a path may carry a hold buffer for a branch that later repair padded
 # on its own. A hold buffer goes if the worst hold path through it, in every fast and typical scene
-# (the flat lead still applied), keeps the hold margin and 1 ps more once the buffer's own delay is
-# taken off. Those on the slowest paths at SS are judged first, for the setup margin.
+# (the flat lead and the tiles' derate still applied), keeps the hold margin and 1 ps more once the
+# buffer's own delay is taken off. Those on the slowest paths at SS are judged first, for the setup
+# margin.
 proc hold_buffers_on_slow_paths {scene below} {
     set found {}
     foreach path [find_timing_paths -path_delay max -slack_max $below -group_path_count 200 -endpoint_path_count 1] {
@@ -149,6 +161,7 @@ set_mode func_slow
 foreach {scene clock lead} $leads {
     set_mode $scene
     set_input_delay {*}[at_mean_arrival $clock] -min 0 $inputs
+    set_timing_derate -early -cell_delay 0.95 $tiles
 }
 set_mode func_fast
 report_hold_buffers
