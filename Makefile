@@ -132,13 +132,13 @@ $(TOP_DIR)/%.spef: $(TOP_DIR)/%.odb $(TILE_DIR)/hrn_tile.lef flow/common/extract
 	taskset -c $(CPUS) openroad -no_init -exit flow/common/extract.tcl > $(TOP_DIR)/$*.extract.log 2>&1 || { tail -20 $(TOP_DIR)/$*.extract.log; exit 1; }
 
 # the tiles' registers are clocked to the top's mean at FF in the align stage; flat clock
-# measurements of the routed and the aligned top, with the tiles from their hand-off, give the
-# buffers' targets and the ECO's lead for flat timing
-$(TOP_DIR)/routed.v $(TOP_DIR)/aligned.v: $(TOP_DIR)/%.v: $(TOP_DIR)/%.odb flow/hrn_top/netlist.tcl $(TOP_FLOW)
+# measurements of the routed, the aligned and the repaired top, with the tiles from their hand-off,
+# give the buffers' targets and the hold repairs' lead for flat timing
+$(TOP_DIR)/routed.v $(TOP_DIR)/aligned.v $(TOP_DIR)/repaired.v: $(TOP_DIR)/%.v: $(TOP_DIR)/%.odb flow/hrn_top/netlist.tcl $(TOP_FLOW)
 	$(call layout_recipe,hrn_top,netlist,$*.netlist,STAGE=$*)
 
 FLAT_CLOCK_SESSIONS := func.fast shift.fast func.slow
-$(TOP_DIR)/routed.clock.txt $(TOP_DIR)/aligned.clock.txt: $(TOP_DIR)/%.clock.txt: $(TOP_DIR)/%.v $(TOP_DIR)/%.spef \
+$(TOP_DIR)/routed.clock.txt $(TOP_DIR)/aligned.clock.txt $(TOP_DIR)/repaired.clock.txt: $(TOP_DIR)/%.clock.txt: $(TOP_DIR)/%.v $(TOP_DIR)/%.spef \
 	$(TILE_DIR)/handoff/hrn_tile.v flow/hrn_top/flat_clock.tcl flow/common/settings.tcl $(CLOCK_ARRIVAL_HOOK) $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)
 	rm -f $@.part
 	for session in $(FLAT_CLOCK_SESSIONS); do \
@@ -156,13 +156,20 @@ $(TOP_DIR)/aligned.odb: $(TOP_DIR)/align.stamp
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/aligned.odb $(TOP_DIR)/aligned.spef $(TOP_DIR)/aligned.clock.txt $(TOP_FLOW) $(LATE_FLOW) $(WIRING_CHECK_HOOK) $(HOLD_REPAIR_HOOK) \
 	flow/hrn_top/eco.tcl flow/hrn_top/alignment.tcl flow/hrn_top/modes.tcl $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
+$(TOP_DIR)/repaired.odb: $(TOP_DIR)/eco.stamp
 	$(call layout_recipe,hrn_top,eco,eco_repair,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top) FLAT_CLOCK=$(TOP_DIR)/aligned.clock.txt)
 
-# eco.log holds the whole ECO stage, repair and routing, then the final figures on final.spef
+# hold touch-up of the routed ECO on its own extraction
+$(TOP_DIR)/touchup.stamp: $(TOP_DIR)/repaired.odb $(TOP_DIR)/repaired.spef $(TOP_DIR)/repaired.clock.txt $(TOP_FLOW) $(LATE_FLOW) \
+	$(WIRING_CHECK_HOOK) $(HOLD_REPAIR_HOOK) flow/hrn_top/touchup.tcl flow/hrn_top/alignment.tcl flow/hrn_top/modes.tcl \
+	$(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top) $(TILE_DIR)/hrn_tile_typical.lib FORCE ; @$(STAMP)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/touchup.stamp
+	$(call layout_recipe,hrn_top,touchup,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top) FLAT_CLOCK=$(TOP_DIR)/repaired.clock.txt)
+
+# eco.log holds the whole ECO stage, repair, touch-up and routing, then the final figures on final.spef
 $(TOP_DIR)/final.timing.rpt: $(TOP_DIR)/final.spef flow/hrn_top/timing.tcl flow/hrn_top/modes.tcl $(TOP_FLOW) $(LATE_FLOW) $(FLOW_SDC_hrn_top) $(SHIFT_SDC_hrn_top)
 	$(call layout_recipe,hrn_top,timing,,SHIFT_SDC_FILE=$(SHIFT_SDC_hrn_top))
-	cat $(TOP_DIR)/eco_repair.log $(TOP_DIR)/timing.log > $(TOP_DIR)/eco.log
+	cat $(TOP_DIR)/eco_repair.log $(TOP_DIR)/touchup.log $(TOP_DIR)/timing.log > $(TOP_DIR)/eco.log
 
 # GDS by KLayout: every cell from its own GDS, the tile's too, and wires, vias and pins from the DEF
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)

@@ -58,37 +58,11 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_A
 set hold_margin 1.5
 set setup_margin 8
 
-# flat, the port delays count from the mean over the tiles' registers too, which the flat clock
-# measurement of the aligned stage gives. For the repair alone, the inputs' data come earlier at FF
-# in each mode by as much as that mean lies before the top's own, and by a margin for the mean's
-# movement in this stage's reroute (0.5 ps in a trial of r20), so that their registers, the tiles'
-# first scan flops among them, meet hold in flat timing as well.
+# hold against flat timing as well (alignment.tcl)
 set measured [read_flat_clock $::env(FLAT_CLOCK)]
 report_flat_clock aligned $measured
-set reroute_margin 1.0
-set inputs [get_ports {ing_valid[*] ing_data[*] ing_seg_* egr_ready[*] scan_in[*]}]
-set leads {}
-foreach {scene clock mode} {func_fast clk func shift_fast scan_clk shift} {
-    set figures [dict get $measured $mode fast]
-    set lead [expr {max(0.0, [dict get $figures top_mean] - [dict get $figures flat_mean]) + $reroute_margin}]
-    puts [format "flat lead %s: %.2f ps" $scene $lead]
-    lappend leads $scene $clock $lead
-}
-foreach {scene clock lead} $leads {
-    set_mode $scene
-    set_input_delay {*}[at_mean_arrival $clock] -min -$lead $inputs
-}
-
-# The tiles' outputs, likewise: flat timing at FF read the ends that the tiles' outputs drive 0.7 to
-# 4.4 ps (median 2.5) worse than the tiles' timing views gave (3,714 ends of r24), so for the repair
-# alone the views' arcs take an early derate of 0.92 in place of 0.95, 5.3 ps on a 167 ps arc at FF
-set tiles [get_cells -filter "ref_name == hrn_tile" *]
-if {[llength $tiles] != 8} { error "expected 8 instances of hrn_tile, found [llength $tiles]" }
-set tile_early_derate 0.92
-foreach scene {func_fast shift_fast} {
-    set_mode $scene
-    set_timing_derate -early -cell_delay $tile_early_derate $tiles
-}
+set leads [flat_leads $measured 1.0]
+apply_flat_leads $leads
 source $::env(HOLD_REPAIR_HOOK)
 
 # Hold delay that the ends no longer need. The route stage pads hold before the align stage moves the
@@ -158,18 +132,14 @@ puts "hold buffers removed elsewhere: $removed"
 source $::env(HOLD_REPAIR_HOOK)
 set_mode func_slow
 
-foreach {scene clock lead} $leads {
-    set_mode $scene
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 $inputs
-    set_timing_derate -early -cell_delay 0.95 $tiles
-}
+clear_flat_leads $leads
 set_mode func_fast
 report_hold_buffers
 report_scene_slacks repaired
 
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/final.drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/repaired.drc.rpt
 
 set fillers {}
 foreach flavour {R L SL} {
@@ -179,4 +149,4 @@ filler_placement $fillers
 global_connect
 check_placement
 source $::env(WIRING_CHECK_HOOK)
-save_stage final
+save_stage repaired
