@@ -218,14 +218,14 @@ start has cut found these cases.
      - The repair is built by a new layout run of both levels rather than as
        an incremental change of the released databases, and both levels get
        their whole sign-off.
-     - Release run r23, whole sign-off of both levels.
+     - Release runs r23 and r25, whole sign-off of both levels.
    * - E4
      - A register that a patch drops still drives the next scan flop, so
        equivalence in functional mode does not see it.
      - costs margin
      - Scan insertion and stitching run on the new netlist in the new run,
        so no dropped register stays in a chain.
-     - Chain files and scan shift simulation of the layout of r23.
+     - Chain files and scan shift simulation of the layouts of r23 and r25.
 
 Response gap at the end of the drain
 ------------------------------------

@@ -106,8 +106,8 @@ the top's hand-off lists every site with its net, centre and straps. M8 and
 M9 carry power only, as meshes of 2 um straps 1 um apart, so the chip's own
 grid must not route over the block on those layers.
 
-Under the power virus the block draws 767 mW at the typical corner (79.0 mW
-in each tile, run r23), about 1.10 A on each rail at 0.7 V, or 48 to 50 mA a
+Under the power virus the block draws 755 mW at the typical corner (77.6 mW
+in each tile, run r25), about 1.08 A on each rail at 0.7 V, or 47 to 49 mA a
 bump.
 The static drop is shared out as 1.8% for the top (bump to tile pin and the
 top's own cells) and 0.6% for a tile at the virus power, which is 3% per
