@@ -360,6 +360,26 @@ area without fill. A dash means the run did not measure it.
      - -
      - 0
      - 15,794 (own)
+   * - r25
+     - 9e9dcdb
+     - tile
+     - clean-checkout make signoff: GDS, hand-off, whole sign-off (PASS)
+     - +5.6 (sign-off +4.1)
+     - 0
+     - +3.7 (sign-off +3.6)
+     - -
+     - 0
+     - 7,250
+   * - r25
+     - 9e9dcdb
+     - top
+     - same run: whole sign-off with its timing audit (PASS), every own check passed
+     - +2.3 (sign-off +2.8)
+     - 0
+     - +1.8 (sign-off +1.7)
+     - -
+     - 0
+     - 15,821 (own)
 
 Records
 -------
@@ -388,3 +408,4 @@ Records
 - r22-whole-signoff.rst: one make signoff of both levels from a clean checkout, SIGNOFF PASS at both and every own check passing.
 - r23-functional-repairs.rst: repairs of the configuration path and the stall counter, their bench tests, the layout trials, stand-alone hand-off constraints, and the release run of both levels.
 - r24-response-gap.rst: the response gap at the end of the drain behind a cut packet, its tests, the top's hold buffers, and a clean-checkout run of both levels (flat hold missed).
+- r25-flat-hold.rst: the trace of r24's flat hold misses, the tiles' derate and the touch-up stage in the top's hold repair, and the release run of 1.5.

@@ -19,16 +19,16 @@ hrn_top,bench_egress_gbps,6400
 hrn_top,bench_latency_cycles,8
 hrn_top,bench_window_end_ns,705
 hrn_top,bench_window_start_ns,50
-hrn_top,cell_area_um2,15794.3
+hrn_top,cell_area_um2,15821.5
 hrn_top,core_area_um2,116867
 hrn_top,die_area_um2,118858
 hrn_top,excepted_endpoints,4
 hrn_top,exceptions,8
-hrn_top,hold_slack_ns,0.000875
+hrn_top,hold_slack_ns,0.001744
 hrn_top,max_delays_ns,7.896
 hrn_top,period_ns,0.64
-hrn_top,power_mw,755.15
-hrn_top,setup_slack_ns,0.002814
+hrn_top,power_mw,755.251
+hrn_top,setup_slack_ns,0.002826
 hrn_top,synth_cells,74461
 hrn_top,timed_endpoints,122664
-hrn_top,wire_length_um,667528
+hrn_top,wire_length_um,667894

@@ -11,52 +11,44 @@ ASAP7 at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C.
 
 ![Routed top: eight tiles in a row between the ingress band (north) and the egress band (south), under the M8 and M9 meshes](doc/images/hrn_top_routed.png)
 
-The last release, **Release 1.4**, is commit 8d61e5a: one `make signoff`
-from a clean checkout of it (run r23, build/ empty) built both levels, gave
+The last release, **Release 1.5**, is commit 9e9dcdb: one `make signoff`
+from a clean checkout of it (run r25, build/ empty) built both levels, gave
 **SIGNOFF PASS** at hrn_tile (27 passed) and at hrn_top (29 passed, its
 timing audit included), and every one of the project's own checks passed.
-The targets table below describes that release.
-
-Main is ahead of it. Its RTL (e81b236) repairs the response gap at the end
-of the drain behind a cut packet, which release 1.4 breaks (see Status).
-One `make signoff` from a clean checkout of e81b236 (run r24,
-runs/r24-response-gap.rst) gave SIGNOFF PASS at both levels (tile 27, top
-29), but the project's flat timing own check misses hold at FF by 1.09 ps
-(func) and 1.80 ps (shift), so e81b236 is not a release and the flat timing
-row is open in signoff/pending. Commits after e81b236 change only
-documents, records and the pending list.
+The targets table below describes that release. Commits after 9e9dcdb
+change only documents, records and generated tables and pictures.
 
 ## Targets and results
 
-Figures come from release run r23 (a clean checkout of 8d61e5a, `make
-signoff`: runs/r23-functional-repairs.rst), unless the Run column names
-another run. Bench figures come from the RTL and bench of 8d61e5a, as
-sign-off ran them in r23. The runs are described in runs/.
+Figures come from release run r25 (a clean checkout of 9e9dcdb, `make
+signoff`: runs/r25-flat-hold.rst), unless the Run column names another run.
+Bench figures come from the RTL and bench of 9e9dcdb, as sign-off ran them
+in r25. The runs are described in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +4.6 ps, top +10.7 ps; flat +11.49 ps | r23 |
-| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +0.16 ps, top +0.9 ps (both modes, every corner); flat +0.16 ps (func) and +0.16 ps (shift) at FF | r23 |
-| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels; in shift mode the timer holds the clock gates' rising clock arc off, so only registers behind no gate are timed (see Status) | r23 |
+| Core clock at SS with 5% OCV | 640 ps, setup uncertainty 20 ps | sign-off: tile +4.1 ps, top +2.8 ps; flat +11.84 ps | r25 |
+| Hold at SS and FF | met, uncertainty 8 ps | sign-off: tile +3.6 ps, top +1.7 ps (both modes, every corner); flat +1.79 ps (func) and +1.79 ps (shift) at FF | r25 |
+| Test clock, modes | 200 MHz, func and shift | both modes timed at both levels; in shift mode the timer holds the clock gates' rising clock arc off, so only registers behind no gate are timed (see Status) | r25 |
 | Egress throughput under the power virus | at least 6,400 Gb/s | 6,400 Gb/s in both packet orders | r17 |
-| Egress throughput in sign-off's bench | at least 6,400 Gb/s | 6,400 Gb/s at both levels | r23 |
-| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r23 |
-| Tile utilization at the start of placement | 62% | 62.2% (outline fixed at RTL freeze) | r23 |
-| Channels between tiles | at most 12 um | 8.02 um | r23 |
-| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r23 |
-| Scan chain balance | within 5% | tile 0.0%, top 0.1% | r23 |
-| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at both levels; the stand-alone hand-off constraints time alike within 0.01 ps | r23 |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r23 |
-| SLVT share | at most 28% of cells | tile 12.04%, top 4.78% | r23 |
-| Hold buffers | under 7% of cell area | tile 2.85%, top 6.31% | r23 |
-| Clock skew | 60 ps in a tile, 120 ps across the block | 39.5 ps in a tile, 72.5 ps across the block (flat, SS) | r23 |
-| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.478% (VDD), 0.530% (VSS); top 1.632% (VDD), 1.785% (VSS); sum at 1.25x 2.637% (VDD), 2.894% (VSS) | r23 |
-| Power under the virus | | tile 79.0 mW, block 766.9 mW | r23 |
-| Tile size | planned 38,000 cells | 38,730 cells (SLOTS = 4) | r23 |
-| Top's own logic | planned 30,000 cells | 74,621 cells after synthesis | r23 |
+| Egress throughput in sign-off's bench | at least 6,400 Gb/s | 6,400 Gb/s at both levels | r25 |
+| Latency without backpressure | at most 11 cycles | 9 cycles (longest over all runs) | r25 |
+| Tile utilization at the start of placement | 62% | 62.1% (outline fixed at RTL freeze) | r25 |
+| Channels between tiles | at most 12 um | 8.02 um | r25 |
+| Outline | 5:1 strip | 769.6 x 154.4 um (4.98:1); tile 88.9 x 123.7 um | r25 |
+| Scan chain balance | within 5% | tile 0.0%, top 0.1% | r25 |
+| Port budgets | ingress 224 ps, egress 288 ps | in the constraints; sign-off's port checks pass at both levels; the stand-alone hand-off constraints time alike within 0.01 ps | r25 |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | held by the floorplan check | r25 |
+| SLVT share | at most 28% of cells | tile 11.61%, top 5.27% | r25 |
+| Hold buffers | under 7% of cell area | tile 2.20%, top 6.14% | r25 |
+| Clock skew | 60 ps in a tile, 120 ps across the block | 45.7 ps in a tile, 59.4 ps across the block (flat, SS) | r25 |
+| Static IR drop at 1.25 times virus power | 3% per rail (top 1.8%, tile 0.6% at 1x) | at 1x: tile 0.538% (VDD), 0.589% (VSS); top 1.539% (VDD), 1.757% (VSS); sum at 1.25x 2.596% (VDD), 2.932% (VSS) | r25 |
+| Power under the virus | | tile 77.6 mW, block 755.3 mW | r25 |
+| Tile size | planned 38,000 cells | 38,694 cells (SLOTS = 4) | r25 |
+| Top's own logic | planned 30,000 cells | 74,461 cells after synthesis | r25 |
 
 The IR maps of both levels under the virus are in doc/images
-(hrn_top_VSS_ir.png and the others, from r23). Sign-off's own maps of the
+(hrn_top_VSS_ir.png and the others, from r25). Sign-off's own maps of the
 top are blank over the tiles; the maps of the layout tool's network
 (hrn_top_VSS_ir_network.png, hrn_top_VDD_ir_network.png, from `make
 ir-path`, run r22) show the tiles' pins over the tile areas as well as the
@@ -64,15 +56,15 @@ bands.
 
 ## Release
 
-Release 1.4 is commit 8d61e5a. A clean clone of it, with build/ an empty
-folder, ran `make signoff THREADS=8 CPUS=0-7` (r23): the flow and hand-off
+Release 1.5 is commit 9e9dcdb. A clean clone of it, with build/ an empty
+folder, ran `make signoff THREADS=8 CPUS=0-7` (r25): the flow and hand-off
 of both levels, the sign-off command on each level with `--record`, and
 the project's own checks, with exit status 0.
 
 | Level | Verdict | Figures |
 |---|---|---|
-| hrn_tile | SIGNOFF PASS (27 passed, r23) | setup +4.6 ps, hold +0.16 ps, drop 0.478% / 0.530%, 79.0 mW, 38,730 synthesized cells |
-| hrn_top | SIGNOFF PASS (29 passed, r23) | setup +10.7 ps, hold +0.9 ps, drop 1.632% (VDD), 1.785% (VSS), 766.9 mW for the block |
+| hrn_tile | SIGNOFF PASS (27 passed, r25) | setup +4.1 ps, hold +3.6 ps, drop 0.538% / 0.589%, 77.6 mW, 38,694 synthesized cells |
+| hrn_top | SIGNOFF PASS (29 passed, r25) | setup +2.8 ps, hold +1.7 ps, drop 1.539% (VDD), 1.757% (VSS), 755.3 mW for the block |
 
 Both levels are SIGNOFF PASS in whole runs at the limits in the lock, and
 signoff/pending has no open row. `signoff run --release` was not run (neither
@@ -82,6 +74,7 @@ run (the hand-off of `make handoff` and `make handoff-sdc`).
 
 | Release | Commit | What changed |
 |---|---|---|
+| 1.5 | 9e9dcdb | the response gap at the end of the drain behind a cut packet repaired in the tile; the top's hold repair against flat timing, with a touch-up stage on the routed ECO (r25) |
 | 1.4 | 8d61e5a | responses behind every cut packet, the response gap under egress backpressure and the stall counter repaired; stand-alone hand-off constraints (r23) |
 | 1.3 | 9b04aa9 | one clean-checkout `make signoff` of both levels (r22) |
 | 1.2 | 300a275 | the tile's clean-checkout run (r20) with the top's whole run (r21); flat hold at FF missed by 2.26 ps |
@@ -90,9 +83,12 @@ Releases 1.0 to 1.3 carry the three faults that 1.4 repairs: a port can
 hang when a held configuration packet waits behind a packet that a wholly
 removed packet cut, a response can wait forever under egress backpressure
 once its gap is requested, and the stall counter misses stalls that begin
-with a bubble in the tile's output register. No ECO script or patch of an
-earlier release is retired: every stage of the flow runs in the layout of
-1.4.
+with a bubble in the tile's output register. Releases 1.0 to 1.4 carry the
+fault of the response gap that 1.5 repairs: with the gap's packet end
+reaching the tile as its output has been idle for about 28 cycles inside a
+cut packet, a word is closed for the request without its free cycle, or the
+gap passes over the packet end. No ECO script or patch of an earlier
+release is retired: every stage of the flow runs in the layout of 1.5.
 
 ## Status
 
@@ -101,14 +97,14 @@ and the integration notes with the bump map and the clock arrival tables
 (doc/), the reference model and the self-checking testbench (tb/), the RTL at
 SLOTS = 4 (rtl/), constraints for the func and shift modes (constraints/),
 synthesis, floorplan, power grid, scan insertion, placement, clock trees,
-routing, the top's align stage, ECO, GDS and hand-off views at both levels
-(flow/), the stand-alone hand-off constraints and their check, the scan
+routing, the top's align stage, ECO and hold touch-up, GDS and hand-off
+views at both levels (flow/), the stand-alone hand-off constraints and their check, the scan
 chain files and the scan shift simulation, the four-state reset check,
 equivalence of both final netlists with the RTL, flat timing and clock
 arrival spread, the cell mix checks, the scaled IR check, the IR maps and
 the drop-path tables, and the release runs from a clean checkout.
 
-In the round of r24 (not released):
+Closed in the round of release 1.5 (r24, r25):
 
 - The tile keeps the 32-cycle drain count behind a cut packet itself (new
   input in_cut from the extractor, out_cut removed), and the fill stage
@@ -116,12 +112,15 @@ In the round of r24 (not released):
   gap is always followed by the response and no word is closed after the
   response has left behind a cut. The bench's tests of this (directed,
   random, and the random runs on three-slot tiles by `make
-  check-bench-slots3`) fail on release 1.4 and pass on main.
-- The tile's constraints time in_cut with the other ingress ports; the top's
-  ECO removes hold buffers that the aligned clocks no longer need (hold
-  cells 5.98% of the top's own area, r24).
-- Open: flat hold at FF on the layouts of r24 (-1.09 ps func, -1.80 ps
-  shift), listed in signoff/pending.
+  check-bench-slots3`) fail on release 1.4 and pass on 1.5.
+- The tile's constraints time in_cut with the other ingress ports.
+- The top's ECO removes hold buffers that the aligned clocks no longer
+  need, judging them, as its repair does, against flat timing at FF: the
+  inputs with the flat lead, the tiles' outputs with a stronger early
+  derate on the tiles' timing views. A touch-up stage then times the routed
+  ECO on its own extraction and pads the ends that miss (49 buffers in
+  r25). Flat hold at FF is +1.79 ps in both modes; hold cells are 6.14% of
+  the top's own area.
 
 Closed in the round of release 1.4 (r23):
 
@@ -147,28 +146,33 @@ Closed in the round of release 1.4 (r23):
   notes, and rows 4 and 15 of the review table with the review of the
   repair (E1 to E4).
 
-Open: flat_timing in signoff/pending (r24).
+Open: nothing in signoff/pending.
 
 Noticed and left: in shift mode, with scan_en high, the timer holds the
 clock gates' unconditional rising clock arc off, so the rising edge of
-scan_clk reaches 386 of the top's 25,594 registers and 12 of the tile's
-9,606 in the hand-off constraint sessions (r23), and the shift of gated
+scan_clk reaches 346 of the top's 25,554 registers and 12 of the tile's
+9,608 in the hand-off constraint sessions (r25), and the shift of gated
 flops is not timed there; the shift reference of the constraints is the
 mean of those registers. Whether sign-off's own shift sessions see the same
-was not traced. The tile's hold at FF is met by 0.16 ps in sign-off. The tile
-draws 79.0 mW under the virus against 74.6 mW in r22, with 14% more wire
-after the clock buffers' padding. The top's hold at FF is met by 0.9 ps in sign-off (shift mode) and flat hold by 0.16 ps at FF; its VSS drop is 1.785% against its 1.8% share, and the sum at 1.25 times 2.894% against 3%. The top's own logic is
-74,621 cells against the plan's 30,000 (within the size limit).
-Sign-off's mutants of the release run that survive in the new logic: at
-the top, bit 0 of a tile's idle count stuck at 0 (no run asks for a gap
-while the egress stands drained inside a cut packet) and an end-of-packet
-bit of the extractor's record of the tile's stream stuck at 0 (argued
-without effect at the ports, since the tile's own cut report covers the
-same cases, not shown by a test). The tile's survivor of the stall count's
-residue flag stuck at 1 is killed by the test added after the release
-(42e5ba3; sign-off's mutants item on the tile run again with it). The bench cannot check the second form of the gap
-fault with short packets throughout, since such traffic makes legitimate
-short words; it checks it where the short packets give way to full words.
+was not traced. The top's setup at SS is met by 2.8 ps in sign-off (10.7 ps
+in release 1.4) and its hold at FF by 1.7 ps; the tile's VSS drop is 0.589%
+against its 0.6% share, the top's 1.757% against 1.8%, and the sum at 1.25
+times 2.932% against 3%. The tiles' timing views read the ends that the
+tiles' outputs drive 0.7 to 4.4 ps better than flat timing at FF (r24); the
+top's hold repair allows for it, but sign-off of the top, which reads the
+views, does not see it. The top's own logic is 74,461 cells against the
+plan's 30,000 (within the size limit). Sign-off's mutants of the release
+run that survive in the new logic: at the top, an end-of-packet bit of the
+extractor's record of the tile's stream stuck at 0 (argued without effect
+at the ports, since the tile's own cut report covers the same cases) and
+the tile's output valid stuck at 0 in the logic of its drained cycle
+(argued: the drain count reaches its end only with the output idle, and a
+word reaching the output has reset it); neither is shown by a test. At the
+tile, mutants 90 and 95 and `~fill_zero` stuck at 1 in the logic of
+jump_candidate survive, as in r15 (argued there).
+The bench cannot check the second form of the gap fault with short packets
+throughout, since such traffic makes legitimate short words; it checks it
+where the short packets give way to full words.
 
 ## Use
 
